@@ -69,7 +69,8 @@
   "model": "model/dht_model.py",
   "macros": [
     "fakeram_256x128",
-    "fakeram7_256x256"
+    "fakeram7_256x256",
+    "dht_bank"
   ],
   "platform": "asap7",
   "flow": {

@@ -159,16 +159,22 @@ An insert of key K with home bucket b takes the first case that applies:
 6. The chain of pool buckets headed by the pointer of b+1 is walked in
    order. A valid slot holding K is updated (UPDATED), else the lowest free
    slot of the first pool bucket that has one takes K (STORED). Each pool
-   bucket read counts as one visit. An insert that would need more visits
-   than PROBE_LIMIT answers FULL.
+   bucket read counts as one visit, and at most PROBE_LIMIT buckets of a
+   chain are visited.
 7. At the end of the chain, a free pool bucket is allocated and written
    whole, with K in slot 0, the other slots invalid and its pointer
    invalid. The pointer of the last bucket of the chain (b+1 or a pool
-   bucket) is then set to it (STORED). A pool without a free bucket gives
-   FULL.
+   bucket) is then set to it (STORED). The new bucket counts as a visit, so
+   an insert allocates only while the chain holds fewer than PROBE_LIMIT
+   pool buckets, and answers FULL otherwise. A pool without a free bucket
+   also gives FULL.
 
 A newly allocated pool bucket is never read before it is written. The
-lowest free slot is the free slot with the lowest index.
+lowest free slot is the free slot with the lowest index. The allocation rule
+of step 7 keeps every stored key within the reach of a lookup. Lowering
+PROBE_LIMIT below the length of an existing chain, or clearing the ring or
+overflow enable, hides the keys stored further out from lookups, which then
+answer MISS, until the setting is restored or the table is cleared.
 
 4.4 Lookup
 ----------
@@ -280,7 +286,9 @@ while a barrier is in progress. Counters are not changed by a barrier.
 -------------------
 
 While ENABLE bit 0 is 0, inserts and lookups answer DISABLED and change
-nothing. Configuration accesses work as usual.
+nothing, and they are not counted in LOOKUPS or INSERTS. Configuration
+accesses work as usual. An operation that has already left its home bucket
+over the ring when the enable is cleared completes normally.
 
 7. Reset
 ========
@@ -288,7 +296,8 @@ nothing. Configuration accesses work as usual.
 ``rst_n`` is sampled on the rising edge of ``clk``. Any sample of 0, however
 short, resets the whole engine: every register returns to its reset value,
 every operation in progress is lost without a response, and no response is
-presented. The engine stays in reset for at least 16 cycles after the last
+presented. A request transferred on the edge that first samples 0 is lost
+too, because the reset takes effect on that edge. The engine stays in reset for at least 16 cycles after the last
 sample of 0. It then empties the table (about 260 cycles) and raises
 ``noc_req0_ready`` and ``noc_req1_ready``. No request is accepted and no
 response is presented between the first sample of 0 and the end of that

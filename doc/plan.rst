@@ -129,33 +129,45 @@ operations pinned to it and tracks its pending write-back. The rules below
 keep the bucket copies coherent and the ring, the pool and the pipeline free
 of a cycle of waits.
 
-1. A local insert, and every ring operation, allocates an entry at issue if
-   its bucket has none. A local lookup whose bucket has no entry reads the
-   SRAM without an entry.
+1. A local insert, and every ring operation (lookups included), allocates
+   an entry at issue if its bucket has none. A local lookup whose bucket has
+   no entry reads the SRAM without an entry.
 2. An operation whose bucket has an entry at issue pins it, skips the SRAM
    read and takes the entry's copy at claim. It issues at least two cycles
    after the previous operation on that bucket, so one bucket sees a claim
-   at most every other cycle.
-3. An entry is freed only after its last write-back has landed in the SRAM
-   and no operation is pinned to it.
+   at most every other cycle. The entry copy is selected one cycle ahead of
+   the claim, so this spacing is needed for correctness, not only for
+   throughput.
+3. An entry is freed once no operation is pinned to it and its last write
+   has entered the sub-bank's port register, because that write then comes
+   before any later read of the row. An entry that an operation finds at
+   issue is not freed in that cycle. An entry whose claim did not change the
+   bucket needs no write.
 4. One entry is kept for ring operations: a local operation may allocate an
    entry only while at least two are free.
 5. A local operation issues only with a ``ring_tx`` slot and a response
-   queue slot reserved. It releases the slot that it does not use at claim.
+   queue slot reserved. The slot that it does not use is released one cycle
+   after its claim.
 6. A ring operation issues only with a response queue slot reserved. It keeps
    the slot through any pool walk. Ring operations never re-enter the ring.
-7. A ring operation walking the pool keeps its entry, which is marked as
+7. A ring operation that walks the pool keeps its entry, which is marked as
    walking until the walk ends with its last pool write or its answer. A
    ring operation does not issue while an earlier ring operation on the same
    bucket has not finished its claim and any pool walk. Ring operations
-   therefore reach each chain one at a time and in ring order.
-8. Pool responses and then ring operations have priority at issue. A pool
-   response is always accepted into the entry that waits for it.
-9. When the head of the ring queue has waited 8 cycles for an entry, local
-   issue stops until it has one.
-10. Each partition has at most one outstanding pool request per walking
-    entry, and a pool request queue as deep as the entry count, so a claim
-    never waits for the pool port.
+   therefore reach each chain one at a time and in ring order. Each
+   partition has one walker, and walks that wait for it are served in
+   order.
+8. Pool answers and then ring operations have priority at issue, among the
+   candidates that may issue. A pool answer is taken into its entry at once
+   and issues from it under rule 2.
+9. When the head of the ring queue has waited 8 cycles for an entry (cycles
+   in which it needs a new entry and none is free), local issue stops until
+   it has one. The count is cleared when the head issues.
+10. A partition has at most one pool request outstanding, because it has one
+    walker, so the output register is its whole pool request queue and a
+    claim never waits for the pool port. A new pool bucket is written before
+    the write that links it, through the same partition's requests, and
+    STORED is answered when the link write is queued.
 
 Rules 1 to 3 make every claim see the newest copy of its bucket. Rule 7
 keeps two inserts that both reach the end of one chain from allocating two
@@ -185,3 +197,130 @@ every boundary register of a partition is cleared before the top samples it
 again. After reset each partition empties its 512 buckets (256 cycles, both
 sub-banks together), and the request channels stay not ready until all four
 report that the sweep has ended.
+
+4. Memories
+===========
+
+The engine uses the kit's two fake SRAM macros listed below. Their pins lie
+on the macro's left edge on M4. The kit's behavioural models OR new data into
+old on a write, so the project simulates them with its own write-through
+models (``models/``). Their Liberty views are typical only, so the
+constraints derate their timing by 10%.
+
+=====================  ==============  =====  ==========================================  =======
+Macro                  Size (um)       Count  Use                                         Power
+=====================  ==============  =====  ==========================================  =======
+``fakeram_256x128``    16.72 x 84.00   16     four per partition, two per sub-bank,       3 mW
+                                              bucket bits 127:0 and 255:128
+``fakeram7_256x256``   33.25 x 84.00   2      overflow pool, 256 buckets each             5 mW
+=====================  ==============  =====  ==========================================  =======
+
+5. Floorplan
+============
+
+5.1 Die
+-------
+
+The four partitions stand in a 2x2 array around a central cross. The die
+size follows from the partition outline, the two arms and a 5 um margin at
+each die edge:
+
+* width: 5 + 132 + 60 + 132 + 5 = 334 um
+* height: 5 + 132 + 40 + 132 + 5 = 314 um
+
+The vertical arm is 60 um wide, because it holds a 33.25 um pool SRAM with
+the pool logic on its pin side and the bus registers beside it. The
+horizontal arm is 40 um high and holds ingress, hash, dispatch and
+collection. The placements of the one partition abstract are listed below.
+
+=============  ========  ===========
+Instance       Quadrant  Orientation
+=============  ========  ===========
+``u_bank0``    NW        R0
+``u_bank1``    NE        MY
+``u_bank2``    SE        R180
+``u_bank3``    SW        MX
+=============  ========  ===========
+
+5.2 Partition
+-------------
+
+In its own frame a partition faces the cross with its east and south edges.
+The four SRAMs stand along the north edge as two facing pairs, one pair per
+sub-bank. The left SRAM of each pair is mirrored, so both face a shared
+channel that holds the sub-bank's address, write and read data registers.
+Logic fills the band along the south edge and the column along the east
+edge. The pin sides are listed below.
+
+==================================================  ===========================================
+Pins                                                Edge (partition frame)
+==================================================  ===========================================
+``req*``, ``rsp*``, ``cfg_*``, ``scan_*``, ``rst_n``  south
+``clk``                                             south, at the midpoint
+``pool_*``                                          east
+``ring_out_*``                                      east, next to the inner corner
+``ring_in_*``                                       south, next to the inner corner
+==================================================  ===========================================
+
+With this choice every ring link spans only one arm of the cross in all four
+placements. The outline sits on a grid that keeps every pin on its track in
+all four orientations.
+
+5.3 Routing layers
+------------------
+
+Partitions route on M1 to M5 and the top on M1 to M7. The H-tree uses M6
+and M7. M8 and M9 carry power only.
+
+6. Clock
+========
+
+There is one clock, ``clk``, at 1.250 ns in the functional mode and 10 ns in
+scan shift. It enters at the north edge and runs down the vertical arm on M7
+to the center. A script places the H-tree buffers at computed symmetric
+points, on M6 along the horizontal arm and on M7 to one tap at each
+partition's clock pin. The top's own registers and the pool SRAMs hang on a
+separate tree from the trunk, balanced to the partitions' register latency.
+The targets are listed below.
+
+===================================  ======  ==========================================
+Target                               Limit   Plan
+===================================  ======  ==========================================
+Tap arrival spread at SS             20 ps   under 10 ps
+Insertion delay to any register      595 ps  trunk and H-tree 250 ps, partition 250 ps
+Skew across the hierarchy            100 ps  60 ps
+Hold buffers, share of cell area     8%      3% in a partition, 5% at the top
+SLVT cells, share of cells           25%     LVT and RVT first
+===================================  ======  ==========================================
+
+Ring links and partition-to-top paths run between different taps and are
+hold-critical under 5% OCV. Hold buffers sit at the receiving end. Port
+budgets at both levels count from the mean clock arrival at that level's
+registers, so the clock latency cancels on port paths as long as the port
+registers lie near the mean.
+
+7. Power grid and IR drop
+=========================
+
+M8 and M9 form the top mesh. Each partition has M1 rails and M2 and M5
+straps, with M5 straps over its SRAMs' M4 supply pins, and its supply pins
+on M5. The top reaches them from M6. The 2% static drop limit per rail is
+shared out between the levels, because their drops add:
+
+* partition: 0.5% of 0.63 V, 3.2 mV
+* top: 1.5% of 0.63 V, 9.5 mV
+
+The drop analysis of each level uses 3 mW for each 256x128 SRAM and 5 mW for
+each 256x256 SRAM. The top's analysis must carry the load of all four
+partitions, not only that of its own cells and the pool SRAMs.
+
+8. Scan and clock gating
+========================
+
+Scan is full. The flow swaps every flip-flop for the kit's scan flip-flop and
+stitches chains by location, four per partition and four at the top. All
+twenty chains are brought out to the north edge, and no chain crosses a
+level. Clock gates use the kit's integrated clock gate behind
+``dht_clock_gate``, with its test enable driven by ``scan_en``. In ``shift``
+mode ``scan_en`` is held at 1, and in ``func`` at 0. After a scan shift the
+state is arbitrary and a reset is required.
