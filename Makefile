@@ -23,15 +23,15 @@ help:
 # -----------------------------------------------------------------------------
 PKG_SRC    := rtl/common/dht_pkg.sv
 COMMON_SRC := $(filter-out $(PKG_SRC),$(sort $(wildcard rtl/common/*.sv)))
-BANK_SRC   := $(sort $(wildcard rtl/bank/*.sv))
+BANK_SRC   := $(sort $(wildcard rtl/bank/*_pkg.sv)) $(filter-out %_pkg.sv,$(sort $(wildcard rtl/bank/*.sv)))
 TOP_SRC    := $(sort $(wildcard rtl/top/*.sv))
-MODEL_SRC  := $(sort $(wildcard models/*.sv))
+SRAM_MODELS := $(sort $(wildcard models/*.sv))
 RTL_SRC    := $(PKG_SRC) $(COMMON_SRC) $(BANK_SRC) $(TOP_SRC)
 CELL_MODEL := $(FLOW_HOME)/platforms/asap7/verilog/stdcell/asap7sc7p5t_SEQ_RVT_TT_220101.v
 
-lint:
+lint: | $(BUILD)
 	verilator --lint-only -Wall -Wno-fatal -Wno-DECLFILENAME --top-module dht_engine \
-	  $(RTL_SRC) $(MODEL_SRC) $(CELL_MODEL) 2>&1 | tee $(BUILD)/lint.log
+	  $(RTL_SRC) $(SRAM_MODELS) $(CELL_MODEL) 2>&1 | tee $(BUILD)/lint.log
 	! grep -q '%Error' $(BUILD)/lint.log
 
 $(BUILD):

@@ -62,6 +62,7 @@
       "+test=overflow",
       "+test=barrier",
       "+test=pool",
+      "+test=probe_limit",
       "+test=config",
       "+test=backpressure"
     ]

@@ -61,6 +61,7 @@
       "+test=overflow",
       "+test=barrier",
       "+test=pool",
+      "+test=probe_limit",
       "+test=config",
       "+test=backpressure"
     ]
