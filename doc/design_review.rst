@@ -34,7 +34,7 @@ The findings of the first review are listed below.
      - Entries per bucket. An operation that finds its bucket's entry pins it
        and takes the entry's copy. An entry is freed only after its write
        has landed and no pin remains (plan 3.3, rules 1 to 3).
-     - RUN_R1
+     - ``order`` run, pipeline model
    * - R2
      - Under a credit stall, channel 0 sends a younger insert of key K ahead
        of an older one on channel 1, and K ends with the older value. One
@@ -42,7 +42,7 @@ The findings of the first review are listed below.
      - high
      - Both channels advance together through ingress, hash and dispatch.
        A stall on either holds both.
-     - RUN_R2
+     - ``order`` run
    * - R3
      - With most buckets full, ring operations hold the reserved entry, ring
        queues fill and a local operation waits in claim for ``ring_tx``. All
@@ -51,14 +51,14 @@ The findings of the first review are listed below.
      - Slots for ``ring_tx`` and the response are reserved at issue. Ring and
        pool responses have priority. One entry is kept for the ring (plan
        3.3, rules 4 to 6 and 8).
-     - RUN_R3, pipeline model
+     - ``overflow`` run, message and pipeline models
    * - R4
      - At two entries, local inserts to one bucket wait for the single free
        entry, so the hot-bucket interval is 3 or 4 cycles.
      - medium
      - Operations on one bucket share its entry, so the interval does not
        depend on the entry count.
-     - RUN_HOT, ``make bench-entries``
+     - ``hot_bucket`` run, ``make bench-entries``
    * - R5
      - A clear on channel 0 and an insert on channel 1 in one cycle: the
        insert completes and the sweep erases it. After a seed write an
@@ -66,14 +66,14 @@ The findings of the first review are listed below.
      - high
      - Clear and seed write are barriers in acceptance order. Operations
        held behind them are hashed after the sweep (plan 3.4).
-     - RUN_R5
+     - ``barrier`` run
    * - R6
      - A reused pool bucket keeps slots from before a clear, which a lookup
        then finds.
      - medium
      - Allocation writes the whole bucket, one slot valid and the pointer
        invalid, and never reads it first.
-     - RUN_R6
+     - ``pool`` run
    * - R7
      - Bus stage 4 said to miss the 625 ps output budget when the top's
        registers have 500 ps of clock latency.
@@ -94,3 +94,113 @@ The findings of the first review are listed below.
      - Pool requests wait in the partitions' output registers for a
        registered grant, and the collector keeps only skid registers.
      - first synthesis, cells by unit
+
+3. Cases of the second review
+=============================
+
+The second review worked six cases through the plan. Each is listed below
+with the fix that the plan now carries.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - S1
+     - Buckets b and b+1 are full and the pointer of b+1 is invalid. Two ring
+       inserts with home b arrive back to back. The second claims from the
+       shared entry before the first has linked its new pool bucket, also
+       allocates, and one link overwrites the other.
+     - high
+     - A ring operation does not issue while an earlier ring operation on
+       the same bucket has not finished its claim and pool walk, and one
+       walker per partition serves walks in order (plan 3.3, rule 7).
+     - ``overflow`` run, message and pipeline models
+   * - S2
+     - The top's drop analysis has no load for the four partitions, so it
+       reports far less than the real drop.
+     - medium
+     - The top's analysis carries each partition's own power, SRAMs
+       included (plan 7). Not built yet: the first top drop analysis must
+       show the four partition loads.
+     - first top IR run (not yet run)
+   * - S3
+     - A barrier on channel 1 and an insert on channel 0 in one cycle have
+       two conflicting orders in the plan.
+     - medium
+     - The channel 0 operation takes effect before a channel 1 barrier. A
+       channel 1 operation with a channel 0 barrier waits for it (interface
+       5.2).
+     - ``barrier`` run, both pairings
+   * - S4
+     - A ring operation issues without a response slot while the response
+       port is stalled, and either loses its answer or waits in claim.
+     - high
+     - A ring operation reserves a response slot before it issues and keeps
+       it through any pool walk (plan 3.3, rule 6).
+     - ``overflow`` run, pipeline model
+   * - S5
+     - At two entries, continuous updates to two buckets keep both entries
+       pinned, and a ring insert for a third bucket waits for ever.
+     - medium
+     - When the ring head has waited 8 cycles for an entry, local issue
+       stops until it has one (plan 3.3, rule 9).
+     - ``overflow`` run, deep pipeline model
+   * - S6
+     - A one-cycle reset clears the top before the partitions, so old
+       responses and credits from the partitions enter the restarted top.
+     - high
+     - Any sample of 0 holds the top in reset for at least 16 cycles, and
+       the top leaves reset four cycles after the partitions (plan 3.5).
+     - ``reset`` run, one-cycle pulses in mid-traffic
+
+4. Findings of the protocol models
+==================================
+
+With every rule of plan 3.3 in place, neither Murphi model finds an error.
+Each rule, switched off alone, gives a counterexample (``make
+model-faults``). The points that the models raised are listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - M1
+     - An insert at the end of a chain that holds PROBE_LIMIT pool buckets
+       allocates one more. A later lookup, limited to PROBE_LIMIT visits,
+       answers MISS for a key that was answered STORED.
+     - high
+     - A new pool bucket counts as a visit, so an insert allocates only
+       while the chain is shorter than PROBE_LIMIT (interface 4.3).
+     - ``probe_limit`` run, message model
+   * - M2
+     - A ring lookup overtakes a ring insert of the same key that is still
+       walking the pool, and answers MISS.
+     - high
+     - Rule 7 covers lookups as well as inserts.
+     - message model; bench case not yet written
+   * - M3
+     - Rule 2 and rule 8 conflict when a pool answer arrives for a bucket
+       on which a local operation issued in the previous cycle.
+     - medium
+     - A pool answer is taken into its entry at once and issues from it
+       under rule 2 (plan 3.3, rule 8).
+     - pipeline model
+   * - M4
+     - Freeing an entry at its claim rather than after its write leaves one
+       cycle of margin in the model's timing; a longer write path to the
+       SRAM would lose it.
+     - low
+     - No change. The entry is freed when its write enters the sub-bank's
+       port register (rule 3), which the RTL keeps. The model does not
+       catch the earlier release, so this rule rests on the bench.
+     - ``order`` run
