@@ -64,7 +64,8 @@
       "+test=pool",
       "+test=probe_limit",
       "+test=config",
-      "+test=backpressure"
+      "+test=backpressure",
+      "+test=ring_wait"
     ]
   },
   "spec": "doc/plan.rst",

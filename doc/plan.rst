@@ -160,9 +160,11 @@ of a cycle of waits.
 8. Pool answers and then ring operations have priority at issue, among the
    candidates that may issue. A pool answer is taken into its entry at once
    and issues from it under rule 2.
-9. When the head of the ring queue has waited 8 cycles for an entry (cycles
-   in which it needs a new entry and none is free), local issue stops until
-   it has one. The count is cleared when the head issues.
+9. When the head of the ring queue has waited 8 cycles without issuing, for
+   an entry, a sub-bank port or a response slot, local issue stops until it
+   has issued. The count is cleared when the head issues. Counting only
+   cycles without a free entry is not enough, because local write-backs to
+   the ring head's sub-bank take the port ahead of its read.
 10. A partition has at most one pool request outstanding, because it has one
     walker, so the output register is its whole pool request queue and a
     claim never waits for the pool port. A new pool bucket is written before

@@ -7,7 +7,7 @@
 SIM_WORK     ?= $(BUILD)/sim
 SIM_THREADS  ?= 4
 SIM_PERIOD   ?= 1.25
-BENCH_TESTS  := workload latency hot_bucket reset order overflow barrier pool probe_limit config backpressure
+BENCH_TESTS  := workload latency hot_bucket reset order overflow barrier pool probe_limit config backpressure ring_wait
 ENTRY_TESTS  := hot_bucket workload
 ENTRY_COUNTS := 2 8
 BENCH_SRC    := $(sort $(wildcard tb/*.sv))

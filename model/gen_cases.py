@@ -208,6 +208,12 @@ class Case:
     def deadline(self, index):
         self.lines.append(f"D {index}")
 
+    def limit(self, index, reference, extra, companion=-1, reference_companion=-1):
+        """Request index must be answered within extra cycles more than the
+        reference request took, or within extra cycles when reference is -1.
+        With companions, both latencies count from the companion's."""
+        self.lines.append(f"L {index} {reference} {extra} {companion} {reference_companion}")
+
     def marker(self, code):
         self.lines.append(f"M {code}")
 
@@ -251,7 +257,8 @@ class Case:
             handle.write(f"# {self.title}\n")
             handle.write("# X watchdog cycles, R reset cycles, T reset delay and cycles, I idle cycles,\n")
             handle.write("# Q wait for every response, B ready low cycles on each channel and random\n")
-            handle.write("# percent, D request that must be answered, M figure marker, E end,\n")
+            handle.write("# percent, D request that must be answered, L request, reference request\n")
+            handle.write("# and extra cycles of its latency limit, M figure marker, E end,\n")
             handle.write("# P v0 request0 mode0 status0 data0 v1 request1 mode1 status1 data1.\n")
             handle.write("# Mode 0 exact, 1 status only, 2 order free, 3 order free or FULL,\n")
             handle.write("# plus 4 for a latency sample and 8 for a hot-bucket completion.\n")
@@ -538,7 +545,7 @@ def case_order():
 
 def case_overflow():
     case = Case("overflow", "Ring and pool under load: chains, queues full, entry pressure and saturation",
-                watchdog=30000, seed=6)
+                watchdog=40000, seed=6)
     case.reset(20)
 
     # Two inserts with home b while b and b+1 are full and b+1 has no chain
@@ -671,13 +678,166 @@ def case_overflow():
     check_no_full(results, case.name)
     case.quiesce()
     verify(case, population)
+    ring_protocol(case)
     case.read_all_registers()
     return case
 
 
+def ring_protocol(case):
+    """Ring and pool cases found by the protocol models, and the entry rules."""
+    case.exact()
+    case.one(write(m.CSR_CLEAR, 0))
+    case.quiesce()
+    case.one(write(m.CSR_PROBE_LIMIT, 4), channel=1)
+    case.quiesce()
+    case.one(write(m.CSR_POOL_ALLOCS, 0x1000))
+    case.quiesce()
+
+    # Insert and lookup of one key in one pair, both over the ring, while the
+    # insert allocates and then while it walks
+    for channel in range(2):
+        bucket = 0x105 + 8 * channel
+        home = fill(case, bucket, 4)
+        probe = fill(case, bucket + 1, 4)
+        keys = case.keys_of(bucket, 5)
+        for key in keys:
+            if channel == 0:
+                case.pair(insert(key, case.value()), lookup(key))
+            else:
+                case.pair(lookup(keys[0]), None)
+                case.pair(insert(key, case.value()), lookup(key))
+        case.quiesce()
+        verify(case, home + probe + keys)
+    case.one(read(m.CSR_POOL_ALLOCS), channel=1)
+    case.quiesce()
+
+    # Two inserts back to back at the end of an empty chain share one new
+    # pool bucket
+    bucket = 0x12A
+    home = fill(case, bucket, 4)
+    probe = fill(case, bucket + 1, 4)
+    case.one(read(m.CSR_POOL_ALLOCS))
+    case.quiesce()
+    first, second = case.keys_of(bucket, 2)
+    case.pair(insert(first, case.value()), insert(second, case.value()))
+    case.quiesce()
+    case.one(read(m.CSR_POOL_ALLOCS))
+    case.quiesce()
+    verify(case, home + probe + [first, second])
+
+    # Allocation links into the probe bucket's entry while local updates and
+    # lookups of that bucket issue every other cycle, at each offset. Each
+    # update is looked up at once, so that a link claim from a copy that
+    # misses the update shows before a later update hides it.
+    for offset in range(8):
+        probe_bucket = 0x140 + 4 * offset + 2 * (offset & 1)
+        fill(case, probe_bucket - 1, 4)
+        probe = fill(case, probe_bucket, 4)
+        key = case.key_of(probe_bucket - 1)
+        updates = []
+        for i in range(20):
+            updates += [insert(probe[i % 4], case.value()), lookup(probe[i % 4])]
+        case.stream(updates[:offset])
+        case.pair(insert(key, case.value()), updates[offset])
+        case.stream(updates[offset + 1:])
+        case.quiesce()
+        verify(case, probe + [key])
+
+    case.one(write(m.CSR_PROBE_LIMIT, 15), channel=1)
+    case.quiesce()
+    for partition in range(m.BANKS):
+        entry_pressure(case, partition, 0x60 + 0x40 * partition)
+    case.one(write(m.CSR_PROBE_LIMIT, 4), channel=1)
+    case.quiesce()
+
+
+def entry_pressure(case, partition, base):
+    """Ring inserts into one partition while local updates pin its entries.
+
+    Local updates cycle over buckets of the partition in sub-bank 0 to pin
+    their entries. Ring operations go to buckets in sub-bank 1, whose
+    SRAM port the local write-backs leave free. Each ring insert shares its
+    pair with a lookup in another partition, whose latency takes out any
+    stall ahead of the partitions."""
+    def bucket(local):
+        return (4 * local + partition) % m.BUCKETS
+
+    local_keys = [fill(case, bucket(base + 2 * i), 2) for i in range(4)]
+    quiet = fill(case, bucket(base + 0x20) ^ 2, 4)
+    probe_buckets = [bucket(base + 0x11 + 2 * i) for i in range(2)]
+    for probe_bucket in probe_buckets:
+        fill(case, probe_bucket - 1, 4)
+
+    def local_stream(count, buckets):
+        return [insert(local_keys[i % buckets][(i // buckets) & 1], case.value()) for i in range(count)]
+
+    def ring_pair(probe_bucket, number):
+        case.pair(insert(case.key_of(probe_bucket - 1), case.value()), lookup(quiet[number % 4]))
+        return case.index - 2, case.index - 1
+
+    # Reference latency of a ring insert that finds room in its probe bucket
+    references = []
+    for number, probe_bucket in enumerate(probe_buckets):
+        references.append(ring_pair(probe_bucket, number))
+        case.quiesce()
+
+    # Rule 4: a ring lookup walks a long chain and a ring insert that
+    # allocates waits for the walker, so ring operations hold two entries.
+    # Local updates then alternate over two buckets, and may take only one
+    # of the two free entries. The next ring insert finds the kept entry at
+    # once, so it gets a limit of 7 cycles over the reference, below the 8
+    # cycles after which rule 9 would act.
+    first_walk = bucket(base + 0x15)
+    first_alloc = bucket(base + 0x17)
+    for head in (first_walk, first_alloc):
+        fill(case, head - 1, 4)
+        fill(case, head, 4)
+    first_chain = case.keys_of(first_walk - 1, 36)
+    case.stream([insert(k, case.value()) for k in first_chain])
+    case.quiesce()
+    first_allocated = case.key_of(first_alloc - 1)
+    stream = local_stream(160, 2)
+    case.pair(lookup(first_chain[-1]), None)
+    case.pair(insert(first_allocated, case.value()), None)
+    case.idle(12)
+    case.stream(stream[:30])
+    ring, companion = ring_pair(probe_buckets[0], 0)
+    case.limit(ring, references[0][0], 7, companion, references[0][1])
+    case.stream(stream[30:])
+    case.quiesce()
+    verify(case, first_chain[-4:] + [first_allocated])
+
+    # Rule 9 request sequence of the deep pipeline model: local updates
+    # alternate over two buckets, a ring lookup walks a long chain and a ring
+    # insert that allocates waits for the walker. The next ring insert must
+    # be answered while the updates go on, and within the 12-cycle wait that
+    # the model proves.
+    walk_bucket = bucket(base + 0x19)
+    alloc_bucket = bucket(base + 0x1B)
+    fill(case, walk_bucket - 1, 4)
+    fill(case, walk_bucket, 4)
+    fill(case, alloc_bucket - 1, 4)
+    fill(case, alloc_bucket, 4)
+    chain = case.keys_of(walk_bucket - 1, 36)
+    case.stream([insert(k, case.value()) for k in chain])
+    case.quiesce()
+    allocated = case.key_of(alloc_bucket - 1)
+    stream = local_stream(240, 2)
+    case.stream(stream[:20])
+    case.pair(lookup(chain[-1]), stream[20])
+    case.stream(stream[21:25])
+    case.pair(insert(allocated, case.value()), stream[25])
+    case.stream(stream[26:30])
+    ring, companion = ring_pair(probe_buckets[1], 1)
+    case.limit(ring, references[1][0], 12, companion, references[1][1])
+    case.stream(stream[30:])
+    case.quiesce()
+    verify(case, chain[-4:] + [allocated] + [k for keys in local_keys for k in keys])
+
+
 def case_barrier():
     case = Case("barrier", "Clear and seed writes with traffic on both channels",
-                watchdog=15000, seed=7)
+                watchdog=25000, seed=7)
     case.reset(20)
     settled = [case.finder().fresh() for _ in range(24)]
     case.stream([insert(k, case.value()) for k in settled])
@@ -715,6 +875,27 @@ def case_barrier():
     case.quiesce()
     verify(case, keys)
 
+    # Clear while a ring insert waits in the probe partition for a response
+    # slot. The insert was accepted first, so it takes effect and the clear
+    # then removes it. The home bucket is filled again afterwards, because a
+    # lookup would otherwise stop at its free slot. The lookups ahead of it
+    # fill the partition's response path, whose depth is not visible at the
+    # ports, so several counts are tried.
+    for partition in range(m.BANKS):
+        for count in range(6, 13, 2):
+            probe_bucket = 4 * (0x150 + 4 * partition + count) + partition
+            fill(case, probe_bucket - 1, 4)
+            held = [case.key_of(4 * (0x180 + 3 * i) + partition) for i in range(count)]
+            key = case.key_of(probe_bucket - 1)
+            case.backpressure(120, 120, 0)
+            case.stream([lookup(k) for k in held])
+            case.idle(20)
+            case.pair(insert(key, case.value()), write(m.CSR_CLEAR, 0))
+            case.quiesce()
+            case.backpressure(0, 0, 0)
+            fill(case, probe_bucket - 1, 4)
+            verify(case, [key] + held[:2])
+
     # Barrier while responses are held back
     case.backpressure(120, 120, 0)
     keys = [case.finder().fresh() for _ in range(30)]
@@ -723,6 +904,32 @@ def case_barrier():
     case.stream([insert(k, case.value()) for k in keys[21:]])
     case.quiesce()
     verify(case, keys)
+    case.read_all_registers()
+    return case
+
+
+def case_ring_wait():
+    case = Case("ring_wait", "Ring operations while local write-backs take their sub-bank port",
+                watchdog=6000, seed=12)
+    case.reset(20)
+
+    # Local updates to three buckets of one sub-bank issue every cycle, and
+    # each writes back. A ring insert whose probe bucket lies in the same
+    # sub-bank must still be answered while the updates go on.
+    for partition in range(m.BANKS):
+        local_keys = [fill(case, 4 * (0x40 + 2 * i) + partition, 2) for i in range(3)]
+        probe_bucket = 4 * 0x50 + partition
+        fill(case, probe_bucket - 1, 4)
+        key = case.key_of(probe_bucket - 1)
+        updates = [insert(local_keys[i % 3][(i // 3) & 1], case.value()) for i in range(300)]
+        case.stream(updates[:20])
+        case.pair(insert(key, case.value()), updates[20])
+        waiting = case.index - 2
+        case.stream(updates[21:200])
+        case.deadline(waiting)
+        case.stream(updates[200:])
+        case.quiesce()
+        verify(case, [key] + [k for keys in local_keys for k in keys])
     case.read_all_registers()
     return case
 
@@ -1012,7 +1219,7 @@ def case_backpressure():
 
 
 CASES = [case_workload, case_latency, case_hot_bucket, case_reset, case_order, case_overflow,
-         case_barrier, case_pool, case_probe_limit, case_config, case_backpressure]
+         case_barrier, case_pool, case_probe_limit, case_config, case_backpressure, case_ring_wait]
 
 
 def main():

@@ -105,6 +105,10 @@ module dht_engine_tb;
   int               op_accepted   [MAX_OPS];
   logic [3:0]       seen_status   [MAX_OPS];
   logic [31:0]      seen_data     [MAX_OPS];
+  int               op_latency    [MAX_OPS];
+  int               op_limit      [MAX_OPS];
+  int               op_companion  [MAX_OPS];
+  logic             op_limited    [MAX_OPS];
   int               op_count;
   int               accept_count;
   int               check_from;
@@ -257,6 +261,9 @@ module dht_engine_tb;
         end
       end
     endcase
+
+    op_latency[index] = cycle - op_accepted[index];
+    if (op_limited[index]) check_limit(index);
 
     if (op_mode[index][2]) begin
       if (cycle - op_accepted[index] > latency_max) latency_max = cycle - op_accepted[index];
@@ -543,11 +550,13 @@ module dht_engine_tb;
           fail("case file holds too many requests");
           finish_run();
         end
-        op_request[op_count] = request[c];
-        op_mode[op_count]    = 4'(mode[c]);
-        op_status[op_count]  = 4'(status[c]);
-        op_data[op_count]    = data[c];
-        op_state[op_count]   = STATE_IDLE;
+        op_request[op_count]   = request[c];
+        op_mode[op_count]      = 4'(mode[c]);
+        op_status[op_count]    = 4'(status[c]);
+        op_data[op_count]      = data[c];
+        op_state[op_count]     = STATE_IDLE;
+        op_limited[op_count]   = 1'b0;
+        op_companion[op_count] = -1;
         present_index[c] = op_count;
         present_valid[c] = 1'b1;
         op_count++;
@@ -591,11 +600,50 @@ module dht_engine_tb;
     hot_count = 0;
   endtask
 
+  // A latency limit relative to a reference request answered earlier on the
+  // same path, so that it holds at any pipeline depth. With a companion, the
+  // limit counts from the companion's latency instead, because operations
+  // that share a pair leave dispatch together and a stall ahead of the
+  // partitions then delays both alike.
+  task automatic set_limit(input int index, input int reference, input int extra,
+                           input int companion, input int reference_companion);
+    int base;
+    base = 0;
+    if (reference >= 0) begin
+      if (op_state[reference] != STATE_ANSWERED ||
+          (reference_companion >= 0 && op_state[reference_companion] != STATE_ANSWERED)) begin
+        fail($sformatf("%s: reference for a latency limit has no answer", describe(reference)));
+        return;
+      end
+      base = op_latency[reference];
+      if (reference_companion >= 0) base -= op_latency[reference_companion];
+    end
+    op_limit[index]     = base + extra;
+    op_limited[index]   = 1'b1;
+    op_companion[index] = companion;
+    if (op_state[index] == STATE_ANSWERED) check_limit(index);
+  endtask
+
+  task automatic check_limit(input int index);
+    int limit;
+    limit = op_limit[index];
+    if (op_companion[index] >= 0) begin
+      // Answered ahead of its companion, so within any limit above it
+      if (op_state[op_companion[index]] != STATE_ANSWERED) return;
+      limit += op_latency[op_companion[index]];
+    end
+    $display("op %0d: answered after %0d cycles, limit %0d", index, op_latency[index], limit);
+    if (op_latency[index] > limit) begin
+      fail($sformatf("%s: answered after %0d cycles, the limit is %0d", describe(index),
+                     op_latency[index], limit));
+    end
+  endtask
+
   task automatic run_case(input string path);
     int file;
     string line;
     string command;
-    int argument [3];
+    int argument [5];
 
     file = $fopen(path, "r");
     if (file == 0) begin
@@ -607,7 +655,10 @@ module dht_engine_tb;
       line = "";
       void'($fgets(line, file));
       if (line.len() == 0 || line[0] == "#" || line[0] == "\n") continue;
-      void'($sscanf(line, "%s %d %d %d", command, argument[0], argument[1], argument[2]));
+      argument[3] = -1;
+      argument[4] = -1;
+      void'($sscanf(line, "%s %d %d %d %d %d", command, argument[0], argument[1], argument[2],
+                    argument[3], argument[4]));
       case (command)
         "P": present_pair(line);
         "I": begin
@@ -626,6 +677,7 @@ module dht_engine_tb;
           low_cycles[1] = argument[1];
           low_percent = argument[2];
         end
+        "L": set_limit(argument[0], argument[1], argument[2], argument[3], argument[4]);
         "D": begin
           if (op_state[argument[0]] != STATE_ANSWERED) begin
             fail($sformatf("%s has not been answered by its deadline", describe(argument[0])));

@@ -301,10 +301,11 @@ module dht_issue
   // ---------------------------------------------------------------------------
   // Ring starvation guard
   // ---------------------------------------------------------------------------
-  // Only a ring head that needs a new entry while none is free counts as
-  // waiting, because local pins can keep every entry alive.
+  // Every cycle in which the ring head cannot issue counts as waiting. Local
+  // pins can keep every entry alive, and local write-backs can hold the ring
+  // head's sub-bank port, so either alone could starve it.
   always_ff @(posedge clk) begin
-    if (reset || !ring_valid || ring_has_entry || free_one) begin
+    if (reset || !ring_valid || ring_go) begin
       starve_count <= '0;
     end else if (!starved) begin
       starve_count <= starve_count + STARVE_W'(1);
