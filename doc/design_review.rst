@@ -187,14 +187,14 @@ model-faults``). The points that the models raised are listed below.
        walking the pool, and answers MISS.
      - high
      - Rule 7 covers lookups as well as inserts.
-     - message model; bench case not yet written
+     - ``overflow`` run, message model
    * - M3
      - Rule 2 and rule 8 conflict when a pool answer arrives for a bucket
        on which a local operation issued in the previous cycle.
      - medium
      - A pool answer is taken into its entry at once and issues from it
        under rule 2 (plan 3.3, rule 8).
-     - pipeline model
+     - ``overflow`` run, pipeline model
    * - M4
      - Freeing an entry at its claim rather than after its write leaves one
        cycle of margin in the model's timing; a longer write path to the
@@ -204,3 +204,27 @@ model-faults``). The points that the models raised are listed below.
        port register (rule 3), which the RTL keeps. The model does not
        catch the earlier release, so this rule rests on the bench.
      - ``order`` run
+
+5. Findings of the testbench
+============================
+
+The testbench found one fault of the rules themselves, listed below.
+
+.. list-table::
+   :header-rows: 1
+   :widths: 6 34 8 28 24
+
+   * - Row
+     - Failing case
+     - Severity
+     - Fix
+     - Covered by
+   * - B1
+     - Local updates to three buckets of one sub-bank issue every cycle while
+       a ring insert for the same sub-bank waits. The ring head has a free
+       entry, so the starvation count of rule 9 stays at zero, but the local
+       write-backs hold the sub-bank port. The insert waited about 285
+       cycles and would wait for as long as the stream lasts.
+     - high
+     - Rule 9 counts every cycle in which the ring head cannot issue.
+     - ``ring_wait`` run
