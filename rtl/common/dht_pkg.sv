@@ -3,7 +3,7 @@
 // =============================================================================
 
 `ifndef DHT_INFLIGHT_ENTRIES
-`define DHT_INFLIGHT_ENTRIES 4
+`define DHT_INFLIGHT_ENTRIES 3
 `endif
 
 package dht_pkg;
