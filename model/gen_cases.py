@@ -270,7 +270,7 @@ class Case:
 
 
 # -----------------------------------------------------------------------------
-# Helpers for scenarios
+# Scenario building blocks
 # -----------------------------------------------------------------------------
 def fill(case, bucket, count=4):
     """Insert count keys of one bucket, one pair a cycle, and quiesce."""

@@ -111,7 +111,7 @@ var
   latest      : array [KeyId] of Value;
 
 -- -----------------------------------------------------------------------------
--- Helpers
+-- Functions
 -- -----------------------------------------------------------------------------
 -- Keys below KEYS are requested. Key 0 and 1 live in partition 0, key 2 in
 -- partition 1. Fillers only occupy slots.

@@ -1,0 +1,13 @@
+# =============================================================================
+# clock.tcl : timing repair after the clock tree
+# =============================================================================
+
+# Port budgets follow the built tree, so the SDC is read again with the
+# propagated clock before repair.
+set ::clock_tree_built 1
+read_sdc $::env(BLOCK_SDC)
+
+estimate_parasitics -placement
+repair_timing_helper
+detailed_placement
+check_placement -verbose
