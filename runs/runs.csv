@@ -1,1 +1,8 @@
 run,commit,level,stage,wns_ps,tns_ps,hold_ps,overflow,drc,area_um2,note
+bank_place,7669ac2,dht_bank,detailed placement,77.3,0,,,,8780,ideal clock; 24903 cells; utilization 55.4%
+bank_groute_trial,7669ac2,dht_bank,global route (trial),-344,,,16041,,8780,overflow after 10 rounds; not converged
+bank_cts_trial,earlier netlist,dht_bank,clock tree (trial),,,-188,,,,5686 hold violations before repair; RSZ-0060 at 5888 buffers
+engine_place_A,scratch,dht_engine,detailed placement,-275,,,,,,stock settings on a partition stub
+engine_place_B,scratch,dht_engine,detailed placement,98.6,0,,,,,no adder map; LVT beside RVT
+engine_place_D,scratch,dht_engine,detailed placement,111.9,0,20.8,,,,4-entry partition abstract; scan enable static in the flow
+engine_place_E,7669ac2,dht_engine,detailed placement,113.3,0,,,,3974,3-entry partition abstract; 24752 cells

@@ -1,0 +1,100 @@
+# COIBA-DHT
+
+COIBA-DHT is the distributed hash-table engine of a graph-analytics NIC. It
+serves remote insert and lookup operations on 2,048 buckets of four slots,
+held in four hardened bank partitions, with a shared pool of 512 overflow
+buckets at the top level. Two 128-bit request channels and two 96-bit
+response channels face the NoC router on the west edge, and a 272-bit
+pass-through bus crosses the block from north to south in exactly four
+register stages. The block is built in ASAP7 for 800 MHz at the slow corner
+(SS, 0.63 V, 100 C), with 18 SRAM macros.
+
+![Placed top level](doc/images/dht_engine_placed.png)
+
+The picture shows the placed top level of commit 7669ac2: the four partitions
+in a 2x2 array around the central cross, the two pool SRAMs in the vertical
+arm, and the top's own cells coloured by unit.
+
+## Status
+
+The design is **not signed off**. This is the trial netlist: the full-size
+RTL passes its testbench, and both levels are synthesized and placed at
+1.250 ns on their designed floorplans. Clock trees, routing, GDS and the
+whole sign-off come next.
+
+The targets against the measured results are listed below. Figures come from
+commit 7669ac2, whose RTL and flow are those of this README's commit.
+
+| Target | Limit | Measured | Run |
+|---|---|---|---|
+| Operations per cycle, workload | at least 1.8 | 1.976 | `signoff run signoff/dht_engine.toml --only bench` |
+| First-bucket latency | at most 13 cycles | 11 | same |
+| Hot-bucket interval | at most 2.0 cycles | 2.000 | same |
+| Pass-through latency | exactly 4 cycles | 4 in every run | same |
+| Testbench runs | all pass | 12 of 12 | same |
+| Line and branch coverage | 90% | lines 100%, branches 99.5% (top) and 99.1% (partition) | `--only coverage` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 28 / 18, partition 28 / 19 | `--only mutants` |
+| Partition cells (3 entries) | about 22,000 (ceiling 44,000) | 24,903 | `make bank-synth` |
+| Top cells of its own | about 16,000 (ceiling 32,000) | 24,752 placed | `make engine-place` |
+| Partition WNS after placement, SS | -62 ps or better | +77 ps, utilization 55.4% | `make bank-place` |
+| Top WNS after placement, SS | -62 ps or better | +113 ps | `make engine-place` |
+| Protocol models | no error | no error, 3 runs | `make model` |
+
+The placed figures use an ideal clock. The partition abstract is taken from
+the placed partition, so paths that leave a partition are not judged yet at
+the top. The main open items are listed below, and every miss stands in
+`signoff/pending` with its figure.
+
+* The partition does not route yet: global routing of the placed partition
+  overflows (16,041 after 10 rounds, `runs/bank_place.rst`), because nothing
+  crosses its SRAM row horizontally on M1 to M5.
+* The first clock-tree trial of the partition left hold unrepaired (5,686
+  violations, worst -188 ps).
+* No H-tree, clock tree, routing, GDS, full sign-off run or flat timing yet.
+* Seven mutants survive (four at the top, three in the partition). Each is
+  argued to change no port-visible behaviour that the specification pins
+  down, or is being given a better test.
+* The partition is 24,903 cells against about 22,000 and the top 24,752
+  against about 16,000 (`runs/bank_entries.rst`, `runs/engine_place.rst`).
+
+`signoff` judges the bench on the RTL only so far: gate-level simulation,
+equivalence, timing with extracted parasitics, layout, DRC and LVS have not
+been run.
+
+## Using the repository
+
+The tools below must be installed. The machine's `signoff` command is the
+project's sign-off, and only its SIGNOFF PASS counts as signed off.
+
+| Tool | Used for |
+|---|---|
+| `signoff` | sign-off of both levels, testbench, coverage and mutants |
+| OpenROAD-flow-scripts with OpenROAD and Yosys (`$FLOW_HOME`) | synthesis, floorplan, placement, abstract |
+| Verilator 5 | testbench and lint |
+| Icarus Verilog | four-state simulation |
+| KLayout | GDS and layout views |
+| rumur (Debian's package) | the Murphi protocol models, outside CI |
+
+The main targets are listed below. `make ci` is the test command, and CI
+runs it through `.ci/run`.
+
+| Target | What it does |
+|---|---|
+| `make ci` | testbench, coverage and mutants at both levels; the partition through global placement with its floorplan and scan check; the top's synthesis; early sign-off of both levels |
+| `make bench` | every testbench run, with Verilator directly |
+| `make bench-entries` | hot-bucket and workload runs at 2 and 8 entries |
+| `make model` | the Murphi models of the protocol |
+| `make bank-place`, `make bank-abstract` | the partition through placement, and its abstract |
+| `make engine-place` | the top through placement, on the partition abstract |
+
+`build/` holds every result and is never committed. Each flow stage reruns
+when the content of its inputs changes.
+
+## Documents
+
+* `doc/interface.rst`: ports, packets, registers and ordering
+* `doc/plan.rst`: the implementation plan, with floorplan and clocking
+* `doc/protocol_models.rst`: the Murphi models and what they found
+* `doc/design_review.rst`: the review table
+* `doc/integration.rst`: notes for chip integration
+* `runs/`: the run table and the records of runs that decided something
