@@ -7,7 +7,7 @@ SHELL       := /bin/bash
 BUILD       := build
 export TMPDIR := /tmp
 
-.PHONY: all lint ci signoff clean help
+.PHONY: all lint ci signoff clean help pictures
 
 all: lint
 
@@ -16,6 +16,7 @@ help:
 	@echo "make bench       every testbench run, Verilator"
 	@echo "make model       Murphi protocol models (outside CI)"
 	@echo "make ci          the checks that CI runs"
+	@echo "make pictures    placement pictures in doc/images"
 	@echo "make signoff     both levels to GDS and the whole sign-off"
 
 # -----------------------------------------------------------------------------
@@ -38,6 +39,17 @@ $(BUILD):
 	mkdir -p $@
 
 include $(sort $(wildcard mk/*.mk))
+
+# The whole sign-off of both levels. It fails until both levels are routed
+# and streamed to GDS.
+signoff: bank-place bank-abstract engine-place
+	signoff run signoff/dht_bank.toml
+	signoff run signoff/dht_engine.toml
+
+# Placement pictures in doc/images, generated from the placed databases
+pictures: bank-place engine-place
+	openroad -python -no_splash -exit scripts/layout_png.py $(BUILD)/dht_bank/results/3_place.odb doc/images/dht_bank_placed.png 520
+	openroad -python -no_splash -exit scripts/layout_png.py $(BUILD)/dht_engine/results/3_place.odb doc/images/dht_engine_placed.png 700
 
 clean:
 	rm -rf $(BUILD)/*

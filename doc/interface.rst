@@ -245,38 +245,41 @@ The registers are listed below. Counters are 32 bits, wrap, count only while
 the counter enable is 1, and can be written. Partition ``p`` (0 to 3) has its
 counters at ``0x100 + 0x40*p`` plus the offset shown.
 
-========================  ======  =====  ===========  =========================================
-Register                  Offset  Bits   Reset        Function
-========================  ======  =====  ===========  =========================================
-SEED                      0x000   32     0x00000000   hash seed; a write is a barrier
-PROBE_LIMIT               0x004   4      4            most pool buckets an operation visits
-ENABLE                    0x008   4      0xF          bit 0 engine, 1 ring, 2 overflow,
-                                                      3 counters
-CLEAR                     0x00C   0      none         a write empties the table; a barrier;
-                                                      reads return 0
-ACCEPTED                  0x010   32     0            requests accepted, configuration
-                                                      packets included
-POOL_ALLOCS               0x014   32     0            pool buckets allocated
-LOOKUPS (partition p)     +0x00   32     0            lookups whose home bucket is in p
-INSERTS (partition p)     +0x04   32     0            inserts whose home bucket is in p
-HITS (partition p)        +0x08   32     0            HIT and UPDATED answers given by p
-PROBES (partition p)      +0x0C   32     0            operations p sent over the ring
-POOL_VISITS (partition p) +0x10   32     0            pool buckets read by p
-FULLS (partition p)       +0x14   32     0            FULL answers given by p
-========================  ======  =====  ===========  =========================================
+==========================  ======  =====  ===========  =========================================
+Register                    Offset  Bits   Reset        Function
+==========================  ======  =====  ===========  =========================================
+SEED                        0x000   32     0x00000000   hash seed; a write is a barrier
+PROBE_LIMIT                 0x004   4      4            most pool buckets an operation visits
+ENABLE                      0x008   4      0xF          bit 0 engine, 1 ring, 2 overflow,
+                                                        3 counters
+CLEAR                       0x00C   0      none         a write empties the table; a barrier;
+                                                        reads return 0
+ACCEPTED                    0x010   32     0            requests accepted, configuration
+                                                        packets included
+POOL_ALLOCS                 0x014   32     0            pool buckets allocated
+LOOKUPS (partition p)       +0x00   32     0            lookups whose home bucket is in p
+INSERTS (partition p)       +0x04   32     0            inserts whose home bucket is in p
+HITS (partition p)          +0x08   32     0            HIT and UPDATED answers given by p
+PROBES (partition p)        +0x0C   32     0            operations p sent over the ring
+POOL_VISITS (partition p)   +0x10   32     0            pool buckets read by p
+FULLS (partition p)         +0x14   32     0            FULL answers given by p
+==========================  ======  =====  ===========  =========================================
 
 An answer is given by the partition that holds the bucket where the
-operation ends. The configuration packet that reads or writes ACCEPTED is
-itself counted before the read. A counter written in the same cycle as it
-counts takes the written value.
+operation ends. An answer from a pool bucket is given by the partition of
+the probe bucket that heads its chain. DISABLED and ERROR answers are counted
+in ACCEPTED only. The configuration packet that reads or writes ACCEPTED is
+itself counted before the read. A write to ENABLE is counted under the
+value that ENABLE had before the write. A counter written in the same cycle
+as it counts takes the written value.
 
 6.3 Barriers
 ------------
 
 A write to SEED and a write to CLEAR are barriers. Every operation accepted
-before the barrier takes effect first. The engine then empties all 2,048
-buckets (when CLEAR is written, or SEED is written) and marks every pool
-bucket free, applies the new seed, and only then answers. Operations
+before the barrier takes effect first. The engine then applies the write,
+empties all 2,048 buckets, marks every pool bucket free, and only then
+answers. Operations
 accepted with the barrier (section 5.2) or after it wait and are hashed
 with the new seed. A SEED write empties the table because keys stored under
 the old seed can no longer be found. The request channels may hold ready low
@@ -318,8 +321,9 @@ Figure                         Condition                                        
 =============================  ====================================================  =========
 Accepted operations per cycle  both channels offered every cycle, keys uniform       1.8 or more
                                over 4,096 values, half inserts
-First-bucket latency           one operation at a time, request transfer to          13 cycles
-                               response valid                                        or less
+First-bucket latency           one operation at a time, clock edges from the         13 cycles
+                               request transfer to the first edge that samples       or less
+                               response valid
 Hot-bucket interval            back-to-back inserts of up to four keys of one        2.0 cycles
                                bucket                                                or less
 Pass-through latency           every cycle                                           exactly 4

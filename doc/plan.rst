@@ -44,6 +44,50 @@ Every signal that crosses a partition boundary is launched by a register and
 captured by a register. Flow control across a boundary uses credits or a
 registered grant, so that no combinational path crosses it.
 
+2.2 Units and size
+------------------
+
+Each unit is one module. SRAMs and clock gates sit behind the wrappers
+``dht_sram_256x128``, ``dht_sram_256x256`` and ``dht_clock_gate``. The cells
+of each unit after synthesis of the partition and after placement of the
+top are listed below, against the first estimate. They are counted by
+``scripts/cells_by_unit.py`` (runs ``bank_entries`` and ``engine_place``).
+
+==========  ==========================  ====================================  =======  ========
+Level       Unit                        Function                              Cells    Estimate
+==========  ==========================  ====================================  =======  ========
+partition   ``dht_bank_ingress``        two-write input queue of 8            5,565    2,000
+partition   ``dht_ring_rx``, ``tx``     ring queues of 4                      5,009    1,200
+partition   ``dht_claim``               compares, free-slot select, update    3,915    2,500
+partition   ``dht_inflight``            3 entries, pins, copies               3,028    3,900
+partition   ``dht_bank_rsp``            response queue and reservations       2,484    1,800
+partition   ``dht_pool_port``           walker and pool registers             2,312    1,500
+partition   ``dht_bank_csr``            six counters                          1,660    1,500
+partition   ``dht_issue``               arbitration, hazards, reservations    842      1,500
+partition   ``dht_subbank`` x2          SRAM address and write registers      50       3,000
+top         ``dht_pool``                arbiter, SRAM registers, free bitmap  6,244    4,500
+top         ``dht_collect``             five streams to two channels          5,289    1,500
+top         ``dht_passthru``            272-bit bus, four stages              2,517    1,400
+top         ``dht_csr``                 registers, counters, barriers         2,095    1,200
+top         ``dht_hash`` x2             seeded two-stage hash                 3,491    3,600
+top         ``dht_ingress`` x2          port register, decode, skid           1,866    1,800
+top         ``dht_dispatch``            lockstep dispatch, credits            725      1,500
+==========  ==========================  ====================================  =======  ========
+
+The partition comes to 24,903 cells at three entries against about 22,000,
+and the top to 24,752 placed cells (2,498 of them buffers outside any unit)
+against about 16,000. Both stay under their ceilings of 44,000 and 32,000.
+The sub-bank's SRAM read data register is the macro's own output register,
+so ``dht_subbank`` holds only the address and write registers. The collector
+needs 1,536 flip-flops for four skids of four 96-bit slots, which the first
+estimate left out.
+
+``INFLIGHT_ENTRIES`` is 3. Each entry costs about 1,000 cells, and the
+fixed part of the partition is about 21,700 cells, so no legal setting
+reaches 22,000. Two entries come nearest (23,674 cells) but give 1.552
+operations per cycle, below the 1.8 that the limits hold. Three entries give
+1.976 and are the nearest setting that meets it.
+
 3. Partition interface
 ======================
 
@@ -227,8 +271,14 @@ The four partitions stand in a 2x2 array around a central cross. The die
 size follows from the partition outline, the two arms and a 5 um margin at
 each die edge:
 
-* width: 5 + 132 + 60 + 132 + 5 = 334 um
-* height: 5 + 132 + 40 + 132 + 5 = 314 um
+* width: 5 + 132 + 60 + 132 + 5 = 334 um (334.422 um as built)
+* height: 5 + 132 + 40 + 132 + 5 = 314 um (314.550 um as built)
+
+The partition outline is 132.024 um square, an odd multiple of half the M4
+and M5 pitch (0.024 um), so its pin grid maps onto itself in every
+orientation. Each copy is placed with its origin on a multiple of 0.048 um,
+so every partition pin lies on a top-level track. The partition core holds
+55.4% of cells, taps and SRAMs (run ``bank_place``).
 
 The vertical arm is 60 um wide, because it holds a 33.25 um pool SRAM with
 the pool logic on its pin side and the bus registers beside it. The
@@ -250,19 +300,23 @@ Instance       Quadrant  Orientation
 In its own frame a partition faces the cross with its east and south edges.
 The four SRAMs stand along the north edge as two facing pairs, one pair per
 sub-bank. The left SRAM of each pair is mirrored, so both face a shared
-channel that holds the sub-bank's address, write and read data registers.
+14.4 um channel that carries the pair's pins. The channels have no rows. The
+sub-bank holds only its address and write registers (the read data register
+is the macro's own), and cells in a channel would add a detour over the
+south band, because nothing crosses the SRAM row horizontally on M1 to M5.
 Logic fills the band along the south edge and the column along the east
-edge. The pin sides are listed below.
+edge. The pin sides are listed below, in the partition's own frame.
 
-==================================================  ===========================================
-Pins                                                Edge (partition frame)
-==================================================  ===========================================
-``req*``, ``rsp*``, ``cfg_*``, ``scan_*``, ``rst_n``  south
-``clk``                                             south, at the midpoint
-``pool_*``                                          east
-``ring_out_*``                                      east, next to the inner corner
-``ring_in_*``                                       south, next to the inner corner
-==================================================  ===========================================
+=====================================================  ==============================
+Pins                                                   Edge
+=====================================================  ==============================
+``req*``, ``rsp*``, ``rst_n``, ``bank_id``             south
+``cfg_*``, ``scan_*``                                  south
+``clk``                                                south, at the midpoint
+``pool_*``                                             east
+``ring_out_*``                                         east, next to the inner corner
+``ring_in_*``                                          south, next to the inner corner
+=====================================================  ==============================
 
 With this choice every ring link spans only one arm of the cross in all four
 placements. The outline sits on a grid that keeps every pin on its track in

@@ -11,9 +11,12 @@ register stages. The block is built in ASAP7 for 800 MHz at the slow corner
 
 ![Placed top level](doc/images/dht_engine_placed.png)
 
-The picture shows the placed top level of commit 7669ac2: the four partitions
-in a 2x2 array around the central cross, the two pool SRAMs in the vertical
-arm, and the top's own cells coloured by unit.
+The picture shows the placed top level of commit 7669ac2, drawn by `make
+pictures`: the four partitions in a 2x2 array around the central cross, the
+two pool SRAMs in the vertical arm, and the top's own cells coloured by
+unit. Ingress and hash sit at the west end of the horizontal arm, the pool
+logic beside the pool SRAMs, and the bus registers at the north and south
+ends of the vertical arm.
 
 ## Status
 
@@ -86,6 +89,8 @@ runs it through `.ci/run`.
 | `make model` | the Murphi models of the protocol |
 | `make bank-place`, `make bank-abstract` | the partition through placement, and its abstract |
 | `make engine-place` | the top through placement, on the partition abstract |
+| `make pictures` | the placement pictures in `doc/images` |
+| `make signoff` | the whole sign-off of both levels; it fails until both are routed |
 
 `build/` holds every result and is never committed. Each flow stage reruns
 when the content of its inputs changes.
