@@ -220,7 +220,7 @@ The testbench found one fault of the rules themselves, listed below.
      - Fix
      - Covered by
    * - B1
-     - Local updates to three buckets of one sub-bank issue every cycle while
+     - Local updates to buckets of one sub-bank issue every cycle while
        a ring insert for the same sub-bank waits. The ring head has a free
        entry, so the starvation count of rule 9 stays at zero, but the local
        write-backs hold the sub-bank port. The insert waited about 285

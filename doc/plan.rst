@@ -380,3 +380,72 @@ level. Clock gates use the kit's integrated clock gate behind
 ``dht_clock_gate``, with its test enable driven by ``scan_en``. In ``shift``
 mode ``scan_en`` is held at 1, and in ``func`` at 0. After a scan shift the
 state is arbitrary and a reset is required.
+
+9. Verification
+===============
+
+9.1 Testbench
+-------------
+
+The self-checking testbench ``dht_engine_tb`` was written from the interface
+specification and this plan, not from the RTL. It drives stimulus from case
+files that ``model/gen_cases.py`` writes with the Python reference model
+(``model/dht_model.py``), and checks every response against the model's
+expected status and data. Responses are matched by source and tag. Where the
+specification leaves the order free (which bucket a probing key lands in,
+which insert gets FULL when the pool runs out), the answer is checked for
+consistency with the key's history in acceptance order. Every cycle the
+testbench also checks that the two request readies are equal, that a held
+response does not change, that ready is low from the first sample of reset
+to the end of the sweep, and that ``hif_tx_out`` equals ``hif_tx_in`` of four
+cycles earlier. The twelve runs are listed below.
+
+================  ============================================================
+Run               Contents
+================  ============================================================
+``workload``      both channels every cycle, 4,096 uniform keys, half inserts
+``latency``       one first-bucket operation at a time
+``hot_bucket``    claims then updates to one bucket, in two partitions
+``reset``         resets in mid-traffic, one-cycle pulses, an access in the
+                  first cycle after reset, resets during a clear and with
+                  every queue full, sweep of every row
+``order``         insert then insert and insert then lookup at gaps 0 to 5,
+                  same-key inserts on both channels under back-pressure
+``overflow``      table loaded past its home slots, ring wrap, pool walks,
+                  ring operations under a stalled response port, entry
+                  pressure, the protocol models' counterexamples
+``barrier``       clear and seed write in both channel pairings, with
+                  traffic in the same and following cycles
+``pool``          pool reuse after a clear, pool exhaustion, empty pool
+``probe_limit``   every probe limit from 0 to 15
+``config``        every register and counter, wrap, enables, DISABLED,
+                  unknown opcodes, unmapped addresses
+``backpressure``  random, long and one-sided response back-pressure
+``ring_wait``     a ring insert waiting while local updates hold its
+                  sub-bank port
+================  ============================================================
+
+``make bench-entries`` repeats the hot-bucket and workload runs at 2 and 8
+entries, outside sign-off.
+
+9.2 Figures
+-----------
+
+The figures of commit 7669ac2 (``signoff run signoff/dht_engine.toml --only
+bench``) are listed below.
+
+=========================  ========================  ===========================
+Figure                     Limit                     Measured
+=========================  ========================  ===========================
+``ops_per_cycle``          1.8 or more               1.976 (1.552 at 2 entries,
+                                                     1.990 at 8)
+``first_bucket_latency``   13 cycles or less         11
+``hot_bucket_interval``    2.0 cycles or less        2.000 at 2, 3 and 8 entries
+``bus_latency``            exactly 4                 4 in every run
+=========================  ========================  ===========================
+
+9.3 Protocol models
+-------------------
+
+The Murphi models of the insert, probe and overflow protocol are described
+in the chapter on protocol models. ``make model`` runs them outside CI.

@@ -913,15 +913,16 @@ def case_ring_wait():
                 watchdog=6000, seed=12)
     case.reset(20)
 
-    # Local updates to three buckets of one sub-bank issue every cycle, and
+    # Local updates to two buckets of one sub-bank issue every cycle, and
     # each writes back. A ring insert whose probe bucket lies in the same
-    # sub-bank must still be answered while the updates go on.
+    # sub-bank must still be answered while the updates go on. A third
+    # bucket would wait for the entry kept for the ring and pause the stream.
     for partition in range(m.BANKS):
-        local_keys = [fill(case, 4 * (0x40 + 2 * i) + partition, 2) for i in range(3)]
+        local_keys = [fill(case, 4 * (0x40 + 2 * i) + partition, 2) for i in range(2)]
         probe_bucket = 4 * 0x50 + partition
         fill(case, probe_bucket - 1, 4)
         key = case.key_of(probe_bucket - 1)
-        updates = [insert(local_keys[i % 3][(i // 3) & 1], case.value()) for i in range(300)]
+        updates = [insert(local_keys[i % 2][(i // 2) & 1], case.value()) for i in range(300)]
         case.stream(updates[:20])
         case.pair(insert(key, case.value()), updates[20])
         waiting = case.index - 2
@@ -986,6 +987,10 @@ def case_pool():
     case.quiesce()
     case.one(read(m.CSR_POOL_ALLOCS), channel=1)
     case.quiesce()
+
+    # The last allocation of each chain rewrote its third pool bucket, which
+    # mostly lies in the upper pool SRAM. One key of each is looked up.
+    verify(case, [keys[8 + i % 4] for i, keys in enumerate(pooled)])
 
     # Eight partitions' worth of allocations race for the last four buckets
     racers = [case.key_of(bucket) for bucket in range(first + chains, first + chains + spare)]
@@ -1119,9 +1124,14 @@ def case_config():
     for opcode in (0, 5, 6, 7, 8, 9, 10, 11, 12, 13, 14, 15):
         case.pair(raw(opcode, keys[opcode % len(keys)], 0xFFFFFFFF), raw(opcode, m.CSR_CLEAR, 0))
     case.quiesce()
-    for address in (0x018, 0x001, 0x002, 0x003, 0x006, 0x00D, 0x0FC, 0x0FF, 0x018 + 0x100,
-                    0x11C, 0x13C, 0x140 + 0x18, 0x1FC, 0x200, 0x204, 0x300, 0x800, 0xFFF,
-                    0x1000, 0x1008, 0x80000000, 0x00100004, 0x1100):
+    unmapped = [0x018, 0x001, 0x002, 0x003, 0x006, 0x00D, 0x0FC, 0x0FF, 0x1FC, 0x200, 0x204, 0x300,
+                0x800, 0xFFF, 0x1000, 0x1008, 0x80000000, 0x00100004, 0x1100]
+
+    # Each partition window beyond its six counters
+    for bank in range(m.BANKS):
+        unmapped += [m.bank_counter_address(bank, word) for word in (6, 7, 8, 11, 15)]
+
+    for address in unmapped:
         case.pair(read(address), write(address, 0x0))
         case.pair(write(address, 0xFFFFFFFF), None)
     case.quiesce()

@@ -19,7 +19,7 @@ module dht_engine_tb;
   localparam int BUS_STAGES       = 4;
   localparam int LATENCY_LIMIT    = 13;
   localparam real HOT_LIMIT       = 2.0;
-  localparam real OPS_LIMIT       = (INFLIGHT_ENTRIES >= 4) ? 1.8 : 1.5;
+  localparam real OPS_LIMIT       = (INFLIGHT_ENTRIES >= 3) ? 1.8 : 1.5;
 
   // Check modes of the case files
   localparam logic [1:0] MODE_EXACT           = 2'd0;
