@@ -381,6 +381,25 @@ level. Clock gates use the kit's integrated clock gate behind
 mode ``scan_en`` is held at 1, and in ``func`` at 0. After a scan shift the
 state is arbitrary and a reset is required.
 
+The kit's scan flip-flop has only an inverted output, so every chain
+inverts at each stage. The chain lengths of the placed design are listed
+below.
+
+==========  ======  ================
+Level       Chains  Flip-flops each
+==========  ======  ================
+partition   4       1,331 to 1,332
+top         4       about 1,592
+==========  ======  ================
+
+Sign-off holds ``scan_en`` by case analysis in both modes. The flow leaves
+it free, so that hold repair sees the shift paths, and gives it a whole
+cycle at the partition. At the top, the flow's view alone gives paths from
+``scan_en`` a multicycle of 8 for setup and 7 for hold: ``scan_en`` is 0
+throughout the functional mode and changes only in scan shift, whose 10 ns
+period is eight functional cycles, so its tree to about 6,400 scan
+flip-flops need not settle in one 1.250 ns cycle.
+
 9. Verification
 ===============
 

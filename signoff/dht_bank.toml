@@ -62,3 +62,13 @@ output_ns = [0.0, 3.500]
 name    = ["*"]
 driver  = "BUFx4_ASAP7_75t_R"
 load_ff = 10.0
+
+# -----------------------------------------------------------------------------
+# Partition testbench
+# -----------------------------------------------------------------------------
+# Reaches what the engine testbench cannot: the top answers unmapped
+# configuration addresses itself.
+[[extra_bench]]
+top      = "dht_bank_tb"
+files    = ["tests/bank/dht_bank_tb.sv"]
+plusargs = ["+test=csr", "+test=table", "+test=reset"]
