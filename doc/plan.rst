@@ -468,3 +468,23 @@ Figure                     Limit                     Measured
 
 The Murphi models of the insert, probe and overflow protocol are described
 in the chapter on protocol models. ``make model`` runs them outside CI.
+
+9.4 Surviving mutants
+---------------------
+
+The mutant runs of commit 3666b69 leave three survivors, listed below with
+the reason why no test at the ports can catch them. Each reason comes from
+reading the RTL and tracing the mutant, not from a proof.
+
+=========  ==========================================  =================================================
+Level      Mutant                                      Reason
+=========  ==========================================  =================================================
+top        ``dht_dispatch`` idle without               A pending ``req0_valid`` has already spent a
+           ``req0_valid``                              credit, so the credit term of idle is already 0.
+top        ``dht_pool`` ``alloc_wait[0]`` stuck at 1   The hold value alternates between 0 and 1, and
+           in its hold arm                             the allocator is ready at both.
+partition  ``dht_ring_tx`` busy without its queue      A queued ring operation without a credit means
+                                                       the neighbour's receive queue or pipeline is
+                                                       busy too, and the barrier waits for four idle
+                                                       cycles of all partitions.
+=========  ==========================================  =================================================

@@ -34,9 +34,9 @@ commit 7669ac2, whose RTL and flow are those of this README's commit.
 | First-bucket latency | at most 13 cycles | 11 | same |
 | Hot-bucket interval | at most 2.0 cycles | 2.000 | same |
 | Pass-through latency | exactly 4 cycles | 4 in every run | same |
-| Testbench runs | all pass | 12 of 12 | same |
+| Testbench runs | all pass | 12 of 12, and 3 of 3 of the partition testbench | same |
 | Line and branch coverage | 90% | lines 100%, branches 99.5% (top) and 99.1% (partition) | `--only coverage` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 28 / 18, partition 28 / 19 | `--only mutants` |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19, partition 29 / 20 (with its own partition testbench) | `--only mutants` |
 | Partition cells (3 entries) | about 22,000 (ceiling 44,000) | 24,903 | `make bank-synth` |
 | Top cells of its own | about 16,000 (ceiling 32,000) | 24,752 placed | `make engine-place` |
 | Partition WNS after placement, SS | -62 ps or better | +77 ps, utilization 55.4% | `make bank-place` |
@@ -54,9 +54,9 @@ the top. The main open items are listed below, and every miss stands in
 * The first clock-tree trial of the partition left hold unrepaired (5,686
   violations, worst -188 ps).
 * No H-tree, clock tree, routing, GDS, full sign-off run or flat timing yet.
-* Seven mutants survive (four at the top, three in the partition). Each is
-  argued to change no port-visible behaviour that the specification pins
-  down, or is being given a better test.
+* Three mutants survive (two at the top, one in the partition). Each is
+  argued, by tracing and not by proof, to change nothing at the ports
+  (`doc/plan.rst`, section 9.4).
 * The partition is 24,903 cells against about 22,000 and the top 24,752
   against about 16,000 (`runs/bank_entries.rst`, `runs/engine_place.rst`).
 
