@@ -25,8 +25,10 @@ RTL passes its testbench, and both levels are synthesized and placed at
 1.250 ns on their designed floorplans. Clock trees, routing, GDS and the
 whole sign-off come next.
 
-The targets against the measured results are listed below. Figures come from
-commit 7669ac2, whose RTL and flow are those of this README's commit.
+The targets against the measured results are listed below. The placement
+figures come from commit 7669ac2 and the testbench, coverage and mutant
+figures from commit 3666b69. The RTL and the flow have not changed since
+7669ac2, so every figure holds for this README's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
