@@ -43,6 +43,7 @@ include $(sort $(wildcard mk/*.mk))
 # The whole sign-off of both levels. It fails until both levels are routed
 # and streamed to GDS.
 signoff: bank-place bank-abstract engine-place
+	$(MAKE) --no-print-directory four-state scan-shift
 	signoff run signoff/dht_bank.toml
 	signoff run signoff/dht_engine.toml
 

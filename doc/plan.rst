@@ -469,6 +469,28 @@ Figure                     Limit                     Measured
 The Murphi models of the insert, probe and overflow protocol are described
 in the chapter on protocol models. ``make model`` runs them outside CI.
 
+9.5 Own checks
+--------------
+
+The project's own checks cover what sign-off does not. Each is seen to fail
+on a bad case under ``tests/cases``.
+
+===========================  ====================================================  =======================
+Check                        Method                                                Target
+===========================  ====================================================  =======================
+Floorplan and scan           ``scripts/check_floorplan.py`` on the placed          ``bank-check-floorplan``
+                             database and the flow settings
+Four-state reset             Icarus on the RTL from unknown state: every control   ``four-state``
+                             output known from reset on, ready after the sweep
+Scan shift                   chains traced in the placed netlist, then a pattern   ``scan-shift``
+                             shifted through each of the twenty chains in Icarus
+===========================  ====================================================  =======================
+
+The four-state check runs on the RTL, where Icarus takes the else branch of an
+unknown condition, so it can hide unknowns that a gate-level run would show.
+The scan shift check runs on placed netlists with zero-delay cell models,
+before any clock tree.
+
 9.4 Surviving mutants
 ---------------------
 

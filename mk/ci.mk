@@ -5,7 +5,7 @@
 CI_OUT := $(BUILD)/ci
 
 # Steps, run in this order by 'make ci'
-CI_STEPS := engine-function bank-function bank-placement engine-synthesis engine-early
+CI_STEPS := engine-function bank-function bank-placement engine-synthesis engine-early own-checks
 
 .PHONY: ci $(addprefix ci-,$(CI_STEPS))
 
@@ -40,3 +40,9 @@ ci-engine-synthesis: engine-synth
 
 ci-engine-early: engine-synth
 	signoff run signoff/dht_engine.toml --early $(ENGINE_RESULTS)/1_2_yosys.v --out $(CI_OUT)/engine_early
+
+# Four-state reset and scan shift through the partition's chains, each with
+# its bad case
+ci-own-checks: bank-place
+	$(MAKE) --no-print-directory four-state four-state-fails
+	$(MAKE) --no-print-directory scan-shift-bank scan-shift-fails

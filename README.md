@@ -44,6 +44,8 @@ figures from commit 3666b69. The RTL and the flow have not changed since
 | Partition WNS after placement, SS | -62 ps or better | +77 ps, utilization 55.4% | `make bank-place` |
 | Top WNS after placement, SS | -62 ps or better | +113 ps | `make engine-place` |
 | Protocol models | no error | no error, 3 runs | `make model` |
+| Four-state reset, Icarus | no unknown control output | none, top and partition | `make four-state` |
+| Scan shift through every chain | each chain shifts at its length | 20 of 20 chains (4 x 1,331 to 1,332 per partition, 4 x 1,592 at the top) | `make scan-shift` |
 
 The placed figures use an ideal clock. The partition abstract is taken from
 the placed partition, so paths that leave a partition are not judged yet at
@@ -85,10 +87,11 @@ runs it through `.ci/run`.
 
 | Target | What it does |
 |---|---|
-| `make ci` | testbench, coverage and mutants at both levels; the partition through global placement with its floorplan and scan check; the top's synthesis; early sign-off of both levels |
+| `make ci` | testbench, coverage and mutants at both levels; the partition through placement with its floorplan and scan check; the top's synthesis; early sign-off of both levels; the four-state and scan shift checks with their bad cases |
 | `make bench` | every testbench run, with Verilator directly |
 | `make bench-entries` | hot-bucket and workload runs at 2 and 8 entries |
 | `make model` | the Murphi models of the protocol |
+| `make four-state`, `make scan-shift` | the project's own reset and scan checks; `-fails` targets show each failing on its bad case |
 | `make bank-place`, `make bank-abstract` | the partition through placement, and its abstract |
 | `make engine-place` | the top through placement, on the partition abstract |
 | `make pictures` | the placement pictures in `doc/images` |
