@@ -26,9 +26,10 @@ RTL passes its testbench, and both levels are synthesized and placed at
 whole sign-off come next.
 
 The targets against the measured results are listed below. The placement
-figures come from commit 7669ac2 and the testbench, coverage and mutant
-figures from commit 3666b69. The RTL and the flow have not changed since
-7669ac2, so every figure holds for this README's commit.
+figures come from commit 7669ac2, the testbench, coverage and mutant
+figures from commit 3666b69, and the four-state and scan shift figures from
+commit b55058b. The RTL and the flow have not changed since 7669ac2, so every
+figure holds for this README's commit.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -64,9 +65,10 @@ the top. The main open items are listed below, and every miss stands in
 * The partition is 24,903 cells against about 22,000 and the top 24,752
   against about 16,000 (`runs/bank_entries.rst`, `runs/engine_place.rst`).
 
-`signoff` judges the bench on the RTL only so far: gate-level simulation,
-equivalence, timing with extracted parasitics, layout, DRC and LVS have not
-been run.
+So far `signoff` has run the testbench, coverage and mutants on the RTL,
+and its early constraint checks on the placed partition and the synthesized
+top. Gate-level simulation, equivalence, timing with extracted parasitics,
+layout, DRC and LVS have not been run.
 
 ## Using the repository
 
