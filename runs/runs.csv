@@ -6,3 +6,6 @@ engine_place_A,scratch,dht_engine,detailed placement,-275,,,,,,stock settings on
 engine_place_B,scratch,dht_engine,detailed placement,98.6,0,,,,,no adder map; LVT beside RVT
 engine_place_D,scratch,dht_engine,detailed placement,111.9,0,20.8,,,,4-entry partition abstract; scan enable static in the flow
 engine_place_E,7669ac2,dht_engine,detailed placement,113.3,0,,,,3974,3-entry partition abstract; 24752 cells
+bank_congestion_P0,7669ac2,dht_bank,global route (copy),-344,,,16041,,,committed flow reproduced
+bank_congestion_V1,7669ac2 + change,dht_bank,global route (copy),-85,-1289,,3891,,,pairs by bucket half; pin order; region; cells moved off the SRAM row
+bank_congestion_V2,7669ac2 + change,dht_bank,global route (copy),-98,-9982,,2651,,,V1 and a 12 um halo east of the SRAMs; WNS at placement -0.8 ps
