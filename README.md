@@ -55,7 +55,9 @@ the top. The main open items are listed below, and every miss stands in
 
 * The partition does not route yet: global routing of the placed partition
   overflows (16,041 after 10 rounds, `runs/bank_place.rst`), because nothing
-  crosses its SRAM row horizontally on M1 to M5.
+  crosses its SRAM row horizontally on M1 to M5. A study on copies of the
+  flow brought it to 2,651 at -98 ps, with the SRAMs paired by bucket half,
+  which is not applied (`runs/bank_congestion.rst`).
 * The first clock-tree trial of the partition left hold unrepaired (5,686
   violations, worst -188 ps).
 * No H-tree, clock tree, routing, GDS, full sign-off run or flat timing yet.
