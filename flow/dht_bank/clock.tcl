@@ -26,6 +26,11 @@ source [file join [file dirname [info script]] route_pre.tcl]
 pin_access
 global_route {*}$::env(BANK_GLOBAL_ROUTE_ARGS)
 estimate_parasitics -global_routing
+
+# Slew and capacitance were repaired last on placement parasitics, and
+# sign-off of run bank_route_G5 found 167 pins over the slew limit at SS.
+# They are repaired here on the global route, with the margins of config.mk.
+repair_design_helper
 repair_timing_helper
 detailed_placement
 check_placement -verbose

@@ -93,6 +93,14 @@ export CTS_ARGS          = -sink_clustering_enable -repair_clock_nets -obstructi
 export POST_CTS_TCL      = $(PROJECT_ROOT)/flow/dht_bank/clock.tcl
 export HOLD_SLACK_MARGIN = 10
 
+# Margins for the repair on global route parasitics (clock.tcl). Detailed
+# routing cost the claim paths 55 ps of setup against global route in run
+# bank_route_G5, most of it at the pool pin wall; the setup margin keeps
+# some of that, and the ECO stage repairs what is left on the routed wires.
+export SETUP_SLACK_MARGIN = 10
+export SLEW_MARGIN        = 20
+export CAP_MARGIN         = 20
+
 # -----------------------------------------------------------------------------
 # Global route
 # -----------------------------------------------------------------------------
@@ -113,11 +121,12 @@ export SKIP_ANTENNA_REPAIR     = 1
 # -----------------------------------------------------------------------------
 # Detailed route
 # -----------------------------------------------------------------------------
-# The router's count fell to 1,416 by round 5 and then stalled near 1,200
-# at the pool pins on the east edge, at five minutes a round of the 64
-# allowed. It stops after round 5, so that the GDS, the views and a sign-off
-# run exist, and the misses are listed (runs/bank_final.rst).
-export DETAILED_ROUTE_END_ITERATION = 5
+# With the pool pins on every M4 track, the router's count fell to 1,416 by
+# round 5 and then stalled near 1,200 at those pins, at five minutes a round
+# of the 64 allowed (runs/bank_final.rst). The pins now take every second
+# track. The route stops after round 15, so that a run that still stalls
+# leaves a GDS, views and a sign-off run with its misses listed.
+export DETAILED_ROUTE_END_ITERATION = 15
 
 # -----------------------------------------------------------------------------
 # Abstract

@@ -72,13 +72,17 @@ set x [place_pin_row {req0_valid req0_data* req1_valid req1_data* req_credit} so
 # -----------------------------------------------------------------------------
 # Pins: east edge on M4, from the inner corner northward
 # -----------------------------------------------------------------------------
-set y [place_pin_row {ring_out_valid ring_out_data* ring_out_credit} east M4 1.0 1 4]
-
-# The 800 pool pins take every M4 track, so that they end about 60 um up
-# the east edge, beside the band. Spread over twice that, the pool data
-# flops filled the column beside the SRAM row, and their wires to the claim
-# stage crossed the SRAMs, where there is no horizontal track.
-set y [place_pin_row {pool_rsp_* pool_req_*} east M4 [expr {$y + 2.0}] 1 1]
+# Every east pin takes every second M4 track. With the 800 pool pins on every
+# track (run bank_route_G5), the router reached each pin by a via beside its
+# neighbour's: 1,395 of its 1,416 violations after round 5, all 201 DRC
+# errors and all 131 LVS shorts of that run's sign-off lay at those pins, and
+# the top's global route was congested at the same pins. On every second
+# track the pool pins run up to about 92 um, beside the SRAM row. The
+# request pins come first, nearest the band, since the claim stage drives
+# them on the partition's worst setup path.
+set y [place_pin_row {ring_out_valid ring_out_data* ring_out_credit} east M4 1.0 1 2]
+set y [place_pin_row {pool_req_*} east M4 [expr {$y + 2.0}] 1 2]
+set y [place_pin_row {pool_rsp_*} east M4 $y 1 2]
 
 check_pins_placed
 

@@ -71,7 +71,12 @@ add_pdn_connect -grid core -layers {M2 M5}
 # -----------------------------------------------------------------------------
 # SRAMs
 # -----------------------------------------------------------------------------
-# The M5 straps run on over the SRAMs and land on their M4 supply bars
+# The M5 straps run on over the SRAMs and land on their M4 supply bars.
+# The rows stop 1.0 um short of an SRAM (MACRO_ROWS_HALO_Y), so the top
+# rail of the band lies on the edge of a 1.0 um halo, and with that halo
+# pdngen gave it no via to M5 under the SRAMs: sign-off of run bank_route_G5
+# read its worst VSS drop there (0.553%, 33 of the 51 terminals over 3 mV,
+# all at y 51.84 um). A halo of 0.5 um gives that rail its vias.
 define_pdn_grid -name sram -voltage_domains CORE -macro -cells fakeram_256x128 \
-  -halo {1.0 1.0 1.0 1.0}
+  -halo {0.5 0.5 0.5 0.5}
 add_pdn_connect -grid sram -layers {M4 M5}
