@@ -64,6 +64,7 @@ BANK_PLACE_IN := $(BANK_CONFIG) flow/dht_bank/place.tcl flow/dht_bank/detail_pla
 BANK_CLOCK_IN := $(BANK_CONFIG) flow/dht_bank/clock_pre.tcl flow/dht_bank/clock.tcl flow/dht_bank/route_pre.tcl \
                  constraints/dht_bank.func.sdc
 BANK_ROUTE_IN := $(BANK_CONFIG) $(wildcard flow/dht_bank/route*.tcl) constraints/dht_bank.func.sdc
+BANK_ECO_IN   := $(BANK_CONFIG) flow/dht_bank/eco.tcl constraints/dht_bank.func.sdc
 BANK_VIEW_IN  := $(BANK_CONFIG) flow/dht_bank/abstract.tcl constraints/dht_bank.func.sdc
 BANK_CORNERS  := slow typ fast
 
@@ -71,7 +72,7 @@ BANK_CORNERS  := slow typ fast
 # from the placed one (BANK_ABSTRACT_STAGE=place ABSTRACT_SOURCE=3_place).
 BANK_ABSTRACT_STAGE ?= final
 
-.PHONY: bank-synth bank-floorplan bank-gp bank-place bank-cts bank-grt bank-route bank-final bank-abstract bank-ci
+.PHONY: bank-synth bank-floorplan bank-gp bank-place bank-cts bank-grt bank-route bank-eco bank-final bank-abstract bank-ci
 
 bank-synth:     $(BANK_BUILD)/synth.done
 bank-floorplan: $(BANK_BUILD)/floorplan.done
@@ -80,6 +81,7 @@ bank-place:     $(BANK_BUILD)/place.done
 bank-cts:       $(BANK_BUILD)/cts.done
 bank-grt:       $(BANK_BUILD)/grt.done
 bank-route:     $(BANK_BUILD)/route.done
+bank-eco:       $(BANK_BUILD)/eco.done
 bank-final:     $(BANK_BUILD)/final.done
 bank-abstract:  $(foreach corner,$(BANK_CORNERS),$(BANK_BUILD)/abstract_$(corner).done)
 
@@ -98,6 +100,9 @@ $(BANK_BUILD)/cts.sum: flow-always
 
 $(BANK_BUILD)/route.sum: flow-always
 	$(call flow_sum,$(BANK_ROUTE_IN))
+
+$(BANK_BUILD)/eco.sum: flow-always
+	$(call flow_sum,$(BANK_ECO_IN))
 
 # The stage that the views come from counts like a file
 $(BANK_BUILD)/abstract.settings: flow-always
@@ -143,11 +148,21 @@ $(BANK_BUILD)/grt.done: $(BANK_BUILD)/route.sum $(BANK_BUILD)/cts.done
 	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_1_grt
 	touch $@
 
+# The detailed route is kept as 5_2_drt.odb. The ECO stage reads it and
+# writes 5_2_route.odb, from which the fill and final stages go on.
 $(BANK_BUILD)/route.done: $(BANK_BUILD)/grt.done
-	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_2_route
+	cp $(BANK_RESULTS)/5_2_route.odb $(BANK_RESULTS)/5_2_drt.odb
 	touch $@
 
-$(BANK_BUILD)/final.done: $(BANK_BUILD)/route.done
+$(BANK_BUILD)/eco.done: $(BANK_BUILD)/eco.sum $(BANK_BUILD)/route.done
+	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' RUN_SCRIPT=$(CURDIR)/flow/dht_bank/eco.tcl \
+	  RUN_LOG_NAME_STEM=5_2_eco run
+	@grep -qE "FLW-0960.*ECO after|FLW-0963" $(BANK_BUILD)/logs/5_2_eco.log
+	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_3_fillcell do-5_route do-5_route.sdc
+	touch $@
+
+$(BANK_BUILD)/final.done: $(BANK_BUILD)/eco.done
 	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-finish
 	$(BANK_ORFS) do-gds
 	touch $@

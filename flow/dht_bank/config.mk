@@ -129,6 +129,16 @@ export SKIP_ANTENNA_REPAIR     = 1
 export DETAILED_ROUTE_END_ITERATION = 15
 
 # -----------------------------------------------------------------------------
+# ECO on the routed partition (eco.tcl)
+# -----------------------------------------------------------------------------
+# Margins of the repair on extracted wires. They are small, since every
+# buffer added here is a detour for the router in a routed partition.
+export ECO_SLEW_MARGIN  = 5
+export ECO_CAP_MARGIN   = 5
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 5
+
+# -----------------------------------------------------------------------------
 # Abstract
 # -----------------------------------------------------------------------------
 export ABSTRACT_SOURCE  ?= 6_final
