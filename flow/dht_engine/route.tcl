@@ -26,9 +26,11 @@ set_global_routing_layer_adjustment M4-M7 0.15
 
 # Repair at this stage put a wire repeater over a partition, and the
 # legalizer, limited by default to 500 sites and 100 rows, found no row for
-# it (DPL-0036, run engine_route_A). The middle of a partition lies 1,278
-# sites and 256 rows from the nearest row, so the stage's legalization may
-# reach that far.
+# it (DPL-0036, run engine_route_A). The middle of a partition lies 69 um
+# (1,278 sites, 256 rows) from the nearest row. The bound below is in um,
+# so it allows 1,300 um by 260 um. The largest move in the stage's
+# legalizations was 80.5 um in run engine_route_B and 31.2 um in run
+# engine_route_C.
 if {[llength [info commands ::flow_detailed_placement]] == 0} {
   rename ::detailed_placement ::flow_detailed_placement
   proc ::detailed_placement {args} {
