@@ -60,7 +60,7 @@ BANK_ORFS     = $(call flow_orfs,$(BANK_CONFIG),$(BANK_BUILD)) BANK_RTL='$(abspa
 
 BANK_SYNTH_IN := $(BANK_CONFIG) constraints/dht_bank.func.sdc $(FLOW_SETUP)
 BANK_FLOOR_IN := $(BANK_CONFIG) flow/dht_bank/floorplan.tcl flow/dht_bank/power.tcl $(FLOW_LIBRARY)
-BANK_PLACE_IN := $(BANK_CONFIG) flow/dht_bank/place.tcl flow/dht_bank/detail_place.tcl $(FLOW_LIBRARY)
+BANK_PLACE_IN := $(BANK_CONFIG) flow/dht_bank/global_place_pre.tcl flow/dht_bank/place.tcl flow/dht_bank/detail_place.tcl $(FLOW_LIBRARY)
 BANK_CLOCK_IN := $(BANK_CONFIG) flow/dht_bank/clock_pre.tcl flow/dht_bank/clock.tcl flow/dht_bank/route_pre.tcl \
                  constraints/dht_bank.func.sdc
 BANK_ROUTE_IN := $(BANK_CONFIG) $(wildcard flow/dht_bank/route*.tcl) constraints/dht_bank.func.sdc

@@ -80,6 +80,11 @@ export PLACE_DENSITY         = 0.60
 # to the band below their channel ahead of legalization.
 export DETAIL_PLACEMENT_ARGS = -max_displacement {100 100}
 export POST_GLOBAL_PLACE_TCL = $(PROJECT_ROOT)/flow/dht_bank/place.tcl
+
+# Cell density in the strip beside the east pins (global_place_pre.tcl)
+export PRE_GLOBAL_PLACE_TCL  = $(PROJECT_ROOT)/flow/dht_bank/global_place_pre.tcl
+export BANK_PIN_STRIP_WIDTH   = 12.0
+export BANK_PIN_STRIP_DENSITY = 60
 export PRE_DETAIL_PLACE_TCL  = $(PROJECT_ROOT)/flow/dht_bank/detail_place.tcl
 export SCAN_CHAINS           = 4
 
