@@ -338,13 +338,18 @@ Pins                                                   Edge
 =====================================================  ==============================
 
 With this choice every ring link spans only one arm of the cross in all four
-placements. The 800 pool pins take every M4 track of the east edge above
-the ring pins and end about 60 um up the edge, beside the band, so the pool
-data flip-flops sit at the inner corner and not beside the SRAM row. The
-router cannot clear a pin wall of that density: the detailed route of the
-partition stalled near 1,200 violations there, and the top's global
-congestion sat at the same pins (runs bank_route_G and engine_route_A).
-The pool pins must be spread over more of the edge, which is open. The
+placements. The east pins take every second M4 track: the 99 ring output
+pins next to the inner corner, then the 269 request pins, nearest the band
+whose claim stage drives them, then the 531 response pins, up to about
+89 um. On every M4 track the 800 pool pins had made a wall that the
+router could not clear: the partition's detailed route stalled near 1,200
+violations there, and the top's global congestion sat at the same pins
+(runs bank_route_G and engine_route_A). On every second track the route
+fell to 54 violations in 15 rounds and the top's global route took 20
+minutes against 85 (runs bank_route_H and engine_route_C). The 54 lay where
+the placer had packed cells at 87 to 104% of the rows beside the response
+pins, so a partial placement blockage now holds global placement to 60%
+of the sites in a 12 um strip along the east edge (run bank_route_H2). The
 outline sits on a grid that keeps every pin on its track in all four
 orientations.
 
@@ -387,6 +392,14 @@ bank_route_F), so the partition's tree stage routes globally once more and
 repairs on those parasitics. Synthesis and placement use LVT and RVT only,
 and that repair may also use SLVT cells (127 of 29,453 cells in run
 bank_route_G).
+
+Global route parasitics in turn miss what detailed routing adds: with
+setup at +8.4 ps after global routing, the RCX extraction of the routed
+partition read -84.7 ps on the claim to in-flight paths (run
+bank_route_H). So the partition's flow has an ECO stage after the detailed
+route: it extracts, repairs slew, capacitance, setup and hold on the
+extracted wires, legalizes only the cells that repair touched, and routes
+again from a new global route (``flow/dht_bank/eco.tcl``).
 
 Ring links and partition-to-top paths run between different taps and are
 hold-critical under 5% OCV. Hold buffers sit at the receiving end. Port

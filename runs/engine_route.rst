@@ -242,3 +242,48 @@ report the capture edge carries no clock network delay (0.00 ps), so the
 budget counts from the clock source. Sign-off counts port budgets from
 the mean register arrival (about 460 ps here). The path was not timed
 again, so whether it misses at sign-off is open.
+
+8. Runs on the spread pins and on the routed partition's views
+==============================================================
+
+Two top runs took the committed flow from synthesis through the global
+route stage (8 threads for C, 7 for B, side by side with partition runs):
+
+* ``engine_route_B`` (commit d317a84, in ``build/engine_G5``) on the
+  views of the routed partition of run ``bank_route_G5``, with the pool
+  pins still on every M4 track. It was a trial of the global route stage
+  with the legalization fix; its results are not used further.
+* ``engine_route_C`` (commit 5c7f634, in ``build/dht_engine``) on views
+  of run ``bank_route_H`` after its global route (``ABSTRACT_SOURCE=5_1_grt``,
+  placement parasitics with M5 clock wires), with the east pins on every
+  second track. The top's detailed route continues from this run.
+
+========================================  ===============  ===============
+Figure                                    engine_route_B   engine_route_C
+========================================  ===============  ===============
+Tap arrival spread, SS / FF               0.7 / 0.6 ps     0.7 / 0.6 ps
+Top mean less partition mean, SS / FF     17.1 / 1.0 ps    9.9 / -6.8 ps
+Insertion, latest register, SS / FF       516.2 / 336.8    501.4 / 330.9
+Skew across both levels, SS / FF          85.9 / 62.3 ps   79.9 / 55.1 ps
+Clock gate groups' delay buffers          137              143
+Hold buffers after the tree               1,761            1,661
+Global route, one call                    45 min           20 min
+Overflow at the end                       0                0
+Resources in use                          18.64%           17.32%
+Wire                                      886,330 um       826,884 um
+Slew violations, buffers inserted         676, 438         608, 144
+Setup on global route, before / after     -467.2 / +7.1    +3.1 after
+Hold buffers in the stage                 1 (578 ends)     329 (333 ends)
+Largest legalization move in the stage    80.5 um          31.2 um
+Stage time                                68 min           35 min
+========================================  ===============  ===============
+
+The tree figures are the clock tree stage's, with placement parasitics.
+B's worst setup before the stage's repair, -467.2 ps, was into
+``u_bank1/pool_rsp_data[24]``; repair closed it with 16 buffers and 29
+resized cells. In C the stage's repair found 22 setup endpoints, the worst
+into ``u_csr/seed``, and ended at +3.1 ps. Both stages legalized without
+error, so the fix of commit 591576c held. With the pins spread, global
+routing took less than a quarter of run A's 85 minutes.
+
+ENGINE_C_ROUTE

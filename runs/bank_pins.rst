@@ -1,0 +1,112 @@
+=====================================================
+Run record: east pins, rail vias, ECO stage, pin strip
+=====================================================
+
+1. Runs
+=======
+
+============  =========  ====================================================
+Run           Commit     What changed against the run before
+============  =========  ====================================================
+bank_route_H  d317a84    east pins on every second M4 track, request pins
+                         nearest the band; SRAM power grid halo 0.5 um; slew
+                         and capacitance repair on global route parasitics
+                         (20% margins), setup margin 10 ps; detailed route
+                         up to 15 rounds
+(ECO stage)   5c7f634    ``eco.tcl`` after the detailed route, run on H's
+                         route
+bank_route_H2 420d624    a partial placement blockage (60% of the sites) in a
+                         12 um strip along the east edge, removed before
+                         legalization
+============  =========  ====================================================
+
+Each ran with ``make`` at 8 threads. H ran from synthesis in
+``build/dht_bank``; H2 from synthesis in its own folder
+(``BANK_BUILD=build/bank_H2``). Other runs shared the machine: the top's
+detailed route (``engine_route_C``, 8 threads) throughout, and H's ECO
+stage beside H2.
+
+Two local slips are on record. After H's global route, a change of
+``config.mk`` that acts only in the ECO stage made ``make bank-route``
+start H again from synthesis; it was stopped within a minute, the stage
+checksums were rewritten and the stage stamps touched, and the detailed
+route then ran on H's own global route. The same happened once more after
+commit 420d624, whose changes act only in placement. Both times the
+synthesis results had already been deleted by the synthesis step's
+clean-up, so synthesis was run again by hand with the same inputs
+(``do-yosys-canonicalize do-yosys do-1_synth``), for the sign-off's
+netlist; the stages after it were not rerun. A clean checkout reruns every
+stage.
+
+2. Pins on every second track (bank_route_H)
+============================================
+
+The floorplan put the 99 ring output pins, then the 269 request pins and
+the 531 response pins on every second M4 track of the east edge: y 1.0 to
+10.4, 12.5 to 38.3 and 38.4 to 89.2 um (pin lower edges, from the LEF of
+H's views). The rows in the strip beside them
+are unchanged.
+
+Global routing at the clock tree stage and the stage of its own ended
+without overflow. The repair on global route parasitics found 181 setup
+endpoints after the tree, and ended at +10.1 ps (its margin); hold repair
+there inserted 3,000 buffers after the tree and 208 more on global route
+parasitics. The global route stage's report gave setup WNS +8.4 ps with
+TNS 0, and hold WNS -4.4 ps over 4 endpoints. Utilization was 53.6%.
+``scripts/cell_shares.py`` on the global route databases of H and of the
+top run ``engine_route_C`` gave hold buffers at 7.55% of the partition's
+cell area (limit under 8%) and 138 SLVT cells (0.46%).
+
+The detailed route's counts by round were:
+
+=====  ==========  =====  ==========  =====  ==========
+Round  Violations  Round  Violations  Round  Violations
+=====  ==========  =====  ==========  =====  ==========
+0      18,603      6      471         11     142
+1      6,283       7      409         12     136
+2      5,717       8      347         13     94
+3      1,569       9      257         14     70
+4      834         10     172         15     54
+5      553
+=====  ==========  =====  ==========  =====  ==========
+
+Run G had stalled near 1,200 after round 8; H went on falling, and ended
+at 54 after the 15 rounds allowed (100 minutes). All 54 lie at x 130 to
+135 um, y 35 to 65 um, beside the first 250 response pins: 20 on M2, 15 on
+M4, 14 on M3, five on vias. The cell area per 5 um square of the global
+route database there was 87 to 104% of the square, against 50 to 60% in
+the band, and the squares held pool port and ring transmitter cells and
+the pins' input buffers. That is what H2 changes.
+
+3. Routed timing and the ECO stage
+==================================
+
+A trial of ``eco.tcl`` on run G5's detailed route (5_2_route.odb, 1,416
+violations) read setup WNS -89.1 ps and 167 slew violators from its own
+RCX extraction, as G5's sign-off had. Repair inserted 179 buffers for 135
+slew nets, resized 47 cells (45 of them to a faster Vt) and reached setup
++5.1 ps, and inserted 110 hold buffers and reached hold +5.0 ps. Its
+router, run on the kept wires of every other net, routed every net again
+over them and counted 1.28 million violations at 80% of round 0, so the
+trial was stopped. The stage now removes every signal wire after repair,
+routes globally again with the flow's settings and runs the detailed
+router from its guides.
+
+On H's detailed route the stage read setup WNS -84.7 ps (TNS -4,526 ps),
+hold WNS -5.3 ps and 23 slew violators. The setup misses run from the
+claim stage into the in-flight entries' copies (``copy[238]``, three
+entries), the paths that global route parasitics had put at +8.4 ps.
+Repair inserted 25 buffers for 25 slew nets, resized 18 cells (all to a
+faster Vt) for setup +5.3 ps, and inserted 10 hold buffers.
+
+RESULT_H_ECO
+
+4. Lower density beside the pins (bank_route_H2)
+================================================
+
+RESULT_H2
+
+5. Not run or not checked
+=========================
+
+NOT_RUN
