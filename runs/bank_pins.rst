@@ -99,12 +99,41 @@ entries), the paths that global route parasitics had put at +8.4 ps.
 Repair inserted 25 buffers for 25 slew nets, resized 18 cells (all to a
 faster Vt) for setup +5.3 ps, and inserted 10 hold buffers.
 
-RESULT_H_ECO
+The stage then removed the wires of all 30,940 signal nets, routed
+globally again and ran the detailed router, whose counts were 18,191,
+6,001 and 5,665 after rounds 0 to 2, against 18,603, 6,283 and 5,717 in
+H's own route: a second full route of about 100 minutes. It was stopped
+there, so that the partition's final stage and views, and with them the
+top's final stage, could run in this session. H's final stage, GDS and
+views were then made by hand from the detailed route without the ECO
+(``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds`` and the
+three one-corner abstract runs), so they carry the -84.7 ps setup miss.
+
+A trial of an incremental route was run on a copy of H's route: repair as
+above, ``global_route -start_incremental`` before it and
+``-end_incremental`` after legalization, the wires of the 80 nets on the
+57 touched cells removed, and the guides of the other 30,860 routed nets
+cleared. The router then took 4,516 guides and assigned only about 3,200
+wires to tracks, but counted 674,173 violations at 30% of round 0, so the
+kept wires without guides were not kept as routed. It was stopped. The
+stage keeps its full route.
 
 4. Lower density beside the pins (bank_route_H2)
 ================================================
 
-RESULT_H2
+H2 ran from synthesis with commit 420d624. The placer's log shows the
+strip, x 125.05 to 137.05 um and y 1.08 to 91.26 um at 60% of the sites,
+and its removal before legalization. In the legalized placement the cell
+area per 5 um square was 28 to 46% at x 125 to 130 um and 18 to 41% at x
+130 to 135 um, over y 5 to 95 um; in run H's global route database the
+squares at x 130 to 135 um and y 40 to 65 um held 96 to 104%. (H2's figure
+is before the clock tree and its hold buffers, H's after them.)
+
+At its global route stage there was no overflow, setup WNS was -4.3 ps
+(TNS -4.6 ps) and hold WNS -4.9 ps. Its detailed route was stopped in
+round 0 (8,202 violations at 70% of the round), to leave the machine to
+the top's detailed route and H's ECO stage, so whether the strip clears
+the 54 violations of run H is not known.
 
 5. Not run or not checked
 =========================
