@@ -286,4 +286,87 @@ into ``u_csr/seed``, and ended at +3.1 ps. Both stages legalized without
 error, so the fix of commit 591576c held. With the pins spread, global
 routing took less than a quarter of run A's 85 minutes.
 
-ENGINE_C_ROUTE
+The top's detailed route (``make engine-route``, commit c8a885c, whose
+change against 5c7f634 is a comment in ``route.tcl``; the local build was
+restamped, not rerun) counted 16,135, 2,704, 2,129, 113, 26, 6 and 5
+violations after rounds 0 to 6, then 4 and, from round 16 to the last of
+the 64, 3. It took 116 minutes. The 3 were all of M7's rectangles-only
+rule at the clock port pin, where the trunk's double-width rule meets the
+32 nm pin. The final stage (commit 191890b) adds a pin shape of the rule's
+width, and sign-off's routing check then found no violation.
+
+The final stage ran on the partition GDS of run ``bank_route_H``
+(``BANK_GDS=build/dht_bank/results/6_final.gds``), while the top's
+netlist and timing in the flow still came from H's global route views.
+Before it, a change of ``mk/flow.mk`` made ``make engine-final`` start the
+top again from synthesis; it was stopped at once, and synthesis was run
+again by hand with the same inputs (its database checksum,
+1aa8989fa280d3523115, equals the one of the original run), and the stage
+stamps were touched. The flow's final report gave setup WNS +17.2 ps, hold
+WNS -8.4 ps over 6 endpoints and 418 slew violations.
+
+``signoff run signoff/dht_engine.toml -j 8 --record`` read the top with
+the routed partition's final views. SIGNOFF_VERDICT
+
+The project's own checks on the two routed levels (``make own-checks``,
+from sign-off's netlists and SPEF files) gave:
+
+* flat timing: FLAT-TIMING FAIL. At SS in the functional mode, setup
+  misses inside each partition by -84.7 ps (the partition's own miss) and
+  on the pool response paths from the top into each partition by -272.9
+  to -303.6 ps; scan input setup misses by -32.8 ps. Hold at FF misses by
+  -0.8 ps inside each partition (``pool_req_valid`` into the scan input of
+  ``pool_req_addr[2]``, in both modes). The table is in section 9.
+* clock targets: CLOCK-TARGETS PASS: tap spread 1.4 ps, insertion delay
+  568.7 ps (to ``u_pool/g_sram[0].u_sram/u_ram/clk``), skew 93.6 ps, at
+  SS in the functional mode.
+* cell shares: CELL-SHARES PASS: hold buffers 7.55% of the partition's
+  cell area, 4.64% of the top's and 6.95% of the whole; SLVT 0.46%, 0.00%
+  and 0.37%; partition utilization 53.6%; every plain channel 5.1 to
+  5.2 um.
+
+The worst pool response path (``u_pool/g_sram[0].read_data[53]`` into
+``u_bank0/u_pool_port/pool_data[53]``, reported again in a session of
+the same flat set-up) launches at 497.0 ps, and the top's inverter
+``u_pool/_5730_`` drives 106.1 fF with a 139.7 ps slew; the next step,
+its wire and the partition's first hold buffer (HB4xp67) together, takes
+955.4 ps, and two more hold buffers and the input buffer follow inside
+the partition. The capture register's clock arrives at 1,711.9 ps. The
+top's sign-off, which times the partition by its Liberty view, did not
+report this miss, and its slew check lists 433 pins over the limit at SS
+on such nets. The fix belongs to the top's repair on extracted wires (an
+ECO stage like the partition's) and to the partition's input buffering.
+
+9. Flat timing on the routed levels
+===================================
+
+Worst slack in ps, setup / hold, by path class, from ``build/own/flat_timing.txt``
+(run engine_route_C with bank_route_H):
+
+=========  =========  =================  ===============  ===============  ===============
+Class      Partition  func SS            func FF          shift SS         shift FF
+=========  =========  =================  ===============  ===============  ===============
+inside     each       -84.7 / 23.8       359.9 / -0.8     8,808.6 / 23.8   9,191.9 / -0.8
+ring       u_bank0    361.4 / 379.9      771.7 / 175.4    9,195.0 / 474.3  9,572.0 / 236.5
+ring       u_bank1    387.0 / 348.0      784.1 / 156.6    9,137.0 / 431.1  9,534.1 / 225.3
+ring       u_bank2    359.2 / 380.6      768.0 / 175.7    9,174.5 / 467.2  9,554.3 / 243.2
+ring       u_bank3    375.7 / 342.4      785.7 / 159.4    9,125.7 / 439.8  9,535.7 / 230.1
+to_top     u_bank0    285.9 / 47.0       708.6 / 18.1     9,035.9 / 72.1   9,458.6 / 27.6
+to_top     u_bank1    189.9 / 48.0       665.5 / 13.9     8,939.9 / 99.0   9,415.5 / 41.0
+to_top     u_bank2    72.3 / 59.9        600.9 / 24.7     8,957.7 / 81.6   9,427.2 / 29.5
+to_top     u_bank3    236.6 / 42.2       647.8 / 16.8     9,081.6 / 71.9   9,485.0 / 27.9
+from_top   u_bank0    -272.9 / 278.0     258.4 / 103.6    8,883.5 / 299.7  9,339.2 / 103.8
+from_top   u_bank1    -282.3 / 327.6     251.1 / 121.8    8,980.9 / 327.6  9,418.6 / 121.8
+from_top   u_bank2    -303.6 / 307.8     234.0 / 113.3    9,054.2 / 307.8  9,486.0 / 113.3
+from_top   u_bank3    -287.3 / 288.9     247.0 / 115.3    9,051.1 / 324.0  9,488.8 / 115.8
+top        -          17.2 / 30.1        546.1 / 6.1      8,769.4 / 30.1   9,342.1 / 7.9
+inputs     -          -32.8 / 25.7       279.7 / 8.8      6,299.1 / 30.4   6,627.1 / 15.1
+outputs    -          152.0 / 95.5       341.9 / 31.7     6,525.0 / 196.1  6,724.2 / 81.5
+=========  =========  =================  ===============  ===============  ===============
+
+No driver was left without parasitics in any session. The worst output
+path, review item R7, is ``u_passthru/bus_out[263]`` to
+``hif_tx_out[263]`` at +152.0 ps (functional mode, SS): the register's
+clock arrives at 512.9 ps and the mean-arrival reference register's at
+515.5 ps, 2.6 ps later.
+

@@ -19,3 +19,14 @@ bank_route_G_drt,2b9c3c7,dht_bank,detailed route (stopped),,,,,1226,9847,64 roun
 bank_route_G5,73e63d1,dht_bank,final,-89.1,-4897,-15.2,0,1416,9847,detailed route ended after round 5; flow's final report with its own SPEF
 engine_route_A,d11318e,dht_engine,global route (stopped),,,,0,,86094,partition views from bank_route_G global route; tap spread 0.7 ps; insertion 502.8 ps; skew 75.0 ps at the tree stage; stopped in legalization (DPL-0036)
 bank_signoff_G5,73e63d1,dht_bank,sign-off,-89.1,-4978,-13.0,,201,9847,signoff run FAIL (20 passed); 131 LVS shorts; 2 untapped wells; VSS drop 0.553%; 167 slew pins at SS
+bank_route_H,d317a84,dht_bank,global route,8.4,0,-4.4,0,,9914,east pins on every second M4 track; 31523 instances; utilization 53.6%; hold buffers 7.55% of cell area; SLVT 138 (0.46%)
+bank_route_H_drt,d317a84,dht_bank,detailed route,,,,,54,9914,15 rounds in 100 min; all 54 at x 130-135 um y 35-65 um beside the pool response pins
+bank_eco_H,5c7f634,dht_bank,ECO (stopped),5.3,,,,,9914,extracted: setup -84.7 ps hold -5.3 ps 23 slew pins; repaired to +5.3 ps before its full route; stopped in round 2 of that route
+bank_route_H_final,d317a84,dht_bank,final (by hand without ECO),-84.7,-4572,-2.6,0,54,9914,flow's final report; do-5_3_fillcell to do-gds and the three views run by hand from the detailed route
+bank_signoff_H,5cafc10,dht_bank,sign-off,-84.7,-4506,-8.9,,2,9914,signoff run FAIL (20 passed); placement and IR pass once their pending rows go; 9 LVS shorts; 23 slew pins at SS; 2 DRC errors in 40 of 196 windows
+bank_route_H2,420d624,dht_bank,global route,-4.3,-4.6,-4.9,0,,,pin strip at 60% density; strip cells at 18-46% of the rows after placement; detailed route stopped in round 0
+engine_route_B,d317a84,dht_engine,global route,7.1,,4.8,0,,86407,views of bank_route_G5 (pins on every track); global route 45 min; legalization passed (largest move 80.5 um)
+engine_route_C,5c7f634,dht_engine,global route,3.1,,10.0,0,,86333,views of bank_route_H global route; global route 20 min; tap spread 0.7 ps; insertion 501.4 ps; skew 79.9 ps at the tree stage
+engine_route_C_drt,c8a885c,dht_engine,detailed route,,,,,3,86333,64 rounds in 116 min; the 3 are M7 rectangles-only at the clock pin
+engine_route_C_final,191890b,dht_engine,final,17.2,0,-8.4,,,86333,flow's final report; 418 slew violations; partition GDS of bank_route_H
+flat_timing_C,5cafc10,both,flat timing,-303.6,,-0.8,,,,make own-checks; pool response paths from the top -272.9 to -303.6 ps; inside each partition -84.7 ps; tap spread 1.4 ps; insertion 568.7 ps; skew 93.6 ps
