@@ -80,19 +80,26 @@ The findings of the first review are listed below.
      - none
      - No change. Port budgets count from the mean clock arrival, so the
        latency cancels. The slack is about +460 ps.
-     - first routed top (not yet run; run engine_route_A stopped in global
-       routing)
+     - Flat timing of the first routed top (run engine_route_C with
+       partition run bank_route_H, ``make own-checks``): the worst
+       ``hif_tx_out`` path, from ``u_passthru/bus_out[263]``, meets setup
+       by +152.0 ps at SS in the functional mode. That register's clock
+       arrives at 512.9 ps, 2.6 ps ahead of the mean-arrival reference
+       (515.5 ps).
    * - R8
      - Hold buffers on partition-to-top paths were not budgeted.
      - medium
      - Top registers that meet partition pins are balanced to the
        partitions' register latency. Pool read data is launched once per
        SRAM. Hold buffers are budgeted at 3% of a partition and 5% of the top.
-     - Partition: 2,624 hold buffers, 6.4% of cell area, and hold -13 ps
-       at FF into SRAM write data at sign-off (run bank_route_G5). Top:
-       1,682 hold buffers after the tree (run engine_route_A, earlier
-       partition views). Boundary hold by path class needs flat timing on
-       the routed top (not yet run).
+     - Runs engine_route_C and bank_route_H, routed: hold buffers 7.55%
+       of the partition's cell area, 4.64% of the top's, 6.95% of the
+       whole (``make own-checks``, cell shares, limit under 8%). Flat
+       timing at FF, functional mode, worst hold by class: ring 156.6 ps,
+       partition to top 13.9 ps, top to partition 103.6 ps, top 6.1 ps,
+       inputs 8.8 ps, outputs 31.7 ps; inside a partition -0.8 ps
+       (``pool_req_valid`` into a scan input). The partition's own
+       sign-off read hold -8.9 ps at FF (``rsp_credit``, 9 endpoints).
    * - R9
      - The top's cell estimate left out the pool's boundary registers.
      - medium
