@@ -247,13 +247,32 @@ One func session at SS, propagated, no tree               216 s
 A session took about 1.3 GB with ideal clocks and 2.9 GB with propagated
 ones.
 
-7. Not checked
+7. First run on the routed levels
+=================================
+
+``make own-checks`` ran on the routed top of run engine_route_C and the
+routed partition of run bank_route_H (commit 5cafc10), from sign-off's
+netlists and SPEF files (``build/signoff/<level>/layout/final.v`` and
+``parasitics/SS.spef``, ``FF.spef``), 2 jobs of 4 threads. It reported
+``own checks: 1 of 3 failed``:
+
+* flat timing: FLAT-TIMING FAIL, with 17 FAIL lines (table and paths in
+  runs/engine_route.rst, section 9). No driver was left without
+  parasitics.
+* clock targets: CLOCK-TARGETS PASS (tap spread 1.4 ps, insertion delay
+  568.7 ps, skew 93.6 ps, functional mode at SS).
+* cell shares: CELL-SHARES PASS (15 passed).
+
+The partition's figures there are those of H's final stage, which was made
+without the ECO stage (runs/bank_pins.rst).
+
+8. Not checked
 ==============
 
-No check has run on a routed database, on sign-off's extracted parasitics
-or with a clock tree, so no figure here is a sign-off figure. The clock
-targets have only been seen to fail on the bad case and on a design without
-a tree. The flat sessions have not been compared with a sign-off timing run
-of either level. The hold buffer count rests on names and cell types, so a
+The flat sessions have not been compared path by path with a sign-off
+timing run of either level; one path was: the top's sign-off, which times
+the partitions by their Liberty views, met setup, where flat timing misses
+by up to 303.6 ps on the pool response paths (runs/engine_route.rst,
+section 8). The hold buffer count rests on names and cell types, so a
 buffer that repair adds under another name with another cell is not
 counted.
