@@ -135,7 +135,40 @@ round 0 (8,202 violations at 70% of the round), to leave the machine to
 the top's detailed route and H's ECO stage, so whether the strip clears
 the 54 violations of run H is not known.
 
-5. Not run or not checked
+5. Sign-off of run H
+===================
+
+``signoff run signoff/dht_bank.toml -j 4 --record`` on H's final stage
+(commit 5cafc10) gave SIGNOFF FAIL with 20 passed (21 minutes):
+
+==============  =============================================================
+Check           Result
+==============  =============================================================
+placement       passes once its pending row goes; a run of placement and ir
+                alone (``--only placement,ir``, own ``--out``) then passed
+ir              passes once its pending row goes (same run)
+routing         54 violations, all at x 130 to 135 um, y 35 to 65 um
+drc             2 M4.AUX.3 (M4 bend) at (131.82, 60.48) um, in 40 of 196
+                windows
+lvs             9 shorts there; no untapped well
+slack           setup -84.7 ps at SS (255 endpoints, claim state into the
+                in-flight copies); hold -8.9 ps at FF (9 endpoints,
+                ``rsp_credit`` into ``u_rsp``)
+electrical      23 pins over the slew limit at SS, worst 380 ps
+equiv, gatesim  pass (equiv on the netlist of the synthesis rerun by hand)
+others          grid, size, structure, design, crossings, rtl, macros,
+                bench, parasitics, corners, mutants, coverage, clocks, sdc,
+                constrained, exceptions and power pass
+==============  =============================================================
+
+6. Not run or not checked
 =========================
 
-NOT_RUN
+* The ECO stage has not run to its end on any run; its repair figures are
+  those before its second route.
+* H2's detailed route, ECO, final stage and sign-off were not run.
+* The scan shift check was not run on H's routed netlist (it ran on G5's).
+* H's sign-off ran the DRC deck on 40 of the 196 windows, as it draws
+  them; the other windows were not checked.
+* The views of H's final stage were not used to rebuild the top; the top
+  of run engine_route_C was built on the views of H's global route.

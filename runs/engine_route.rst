@@ -306,7 +306,57 @@ stamps were touched. The flow's final report gave setup WNS +17.2 ps, hold
 WNS -8.4 ps over 6 endpoints and 418 slew violations.
 
 ``signoff run signoff/dht_engine.toml -j 8 --record`` read the top with
-the routed partition's final views. SIGNOFF_VERDICT
+the routed partition's final views and gave SIGNOFF FAIL with 14 passed
+(46 minutes). Its checks, in the order
+they ended (drc last):
+
+==============  ==========================================================
+Check           Result
+==============  ==========================================================
+placement       passes once its pending row goes
+structure       failed on 64 unread inputs, bits 63:32 of both request
+                channels, which the interface specification reserves; they
+                are allowed in commit b26ecd1, and a run of that check alone
+                (``--only structure``, own ``--out``) then passed
+parasitics      passes once its pending row goes
+electrical      433 pins over the 320 ps slew limit at SS (worst 503 ps,
+                ``u_pool/_7581_/Y``), 1 at TT, one pin 0.04 fF over its
+                capacitance limit at FF
+corners         passes once its pending row goes
+slack           setup met in both modes; hold -1.2 ps at FF over 3
+                endpoints (``hif_tx_in[69]`` into ``u_passthru/stage1``)
+equiv           pass
+grid            passes once its pending row goes
+crossings       pass
+macros          909 differences between the partition LEF that the top was
+                built on (H's global route) and the routed partition's, in
+                the layer keep-outs
+gatesim         24 of 24
+bench           15 of 15
+coverage        3 of 3
+clocks          passes once its pending row goes
+power           passes once its pending row goes
+routing         passes once its pending row goes (no violation)
+rtl             pass
+ir              VSS drop 1.524% against 1.5%, at
+                ``clkbuf_5_4_0_clk_top_regs`` (62.80, 164.43) um
+lvs             852 n-wells without a tap, at x 272.244 um and y 190 to
+                213 um among others; 9 shorts and 845 opens, all on
+                ``pool_req_data`` nets at the partitions' pins
+mutants         pass
+drc             12 errors in the 231 of 1,155 windows that the deck ran
+                on: M4.S.2 (6) at (203.24, 242.03) um by the partition
+                pins; M6.W.3 (4) at (73.95, 163.34) um and M7.W.3 (2) at
+                (208.08, 171.57) um on the H-tree, whose rule of twice the
+                minimum width is an even multiple, which the deck bars
+levels          fails: the partition's own run on this GDS does not pass
+record          16 figures written to runs/signoff.csv
+==============  ==========================================================
+
+The LVS misses at the partitions' pins and the LEF differences have the
+same cause as far as was read: the top was routed against the partition
+LEF of H's global route, and checked against H's routed GDS and LEF. The
+untapped wells were not traced further.
 
 The project's own checks on the two routed levels (``make own-checks``,
 from sign-off's netlists and SPEF files) gave:

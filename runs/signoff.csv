@@ -15,3 +15,19 @@ dht_bank,setup_slack_ns,-0.084743
 dht_bank,synth_cells,24899
 dht_bank,timed_endpoints,23428
 dht_bank,wire_length_um,318460
+dht_engine,bench_bus_latency,4
+dht_engine,bench_first_bucket_latency,11
+dht_engine,bench_hot_bucket_interval,2
+dht_engine,bench_ops_per_cycle,1.976
+dht_engine,cell_area_um2,4400.87
+dht_engine,core_area_um2,106263
+dht_engine,die_area_um2,113096
+dht_engine,excepted_endpoints,0
+dht_engine,exceptions,2
+dht_engine,hold_slack_ns,-0.001163
+dht_engine,period_ns,1.25
+dht_engine,power_mw,28.3813
+dht_engine,setup_slack_ns,0.017172
+dht_engine,synth_cells,22102
+dht_engine,timed_endpoints,34436
+dht_engine,wire_length_um,749606

@@ -9,54 +9,63 @@ pass-through bus crosses the block from north to south in exactly four
 register stages. The block is built in ASAP7 for 800 MHz at the slow corner
 (SS, 0.63 V, 100 C), with 18 SRAM macros.
 
-![Placed top level](doc/images/dht_engine_placed.png)
+![Routed top level](doc/images/dht_engine_routed.png)
 
-The picture shows the placed top level of commit 7669ac2, drawn by
+The picture shows the routed top level of run `engine_route_C` (final
+stage at commit 191890b), drawn from its final database by
 `scripts/layout_png.py`: the four partitions in a 2x2 array around the
 central cross, the two pool SRAMs in the vertical arm, and the top's own
 cells coloured by unit. Ingress and hash sit at the west end of the
 horizontal arm, the pool logic beside the pool SRAMs, and the bus
-registers at the north and south ends of the vertical arm.
+registers at the north and south ends of the vertical arm. The routed
+partition of run `bank_route_H` is drawn in
+`doc/images/dht_bank_routed.png`.
 
 ## Status
 
-The design is **not signed off**, and the RTL is **not frozen**. The
-partition has been routed to GDS and has a full `signoff run` on record,
-which fails. The top has not been routed.
+The design is **not signed off**, and the RTL is **not frozen**. Both
+levels are routed to GDS and each has a full `signoff run` on record; both
+fail. The project's own checks have run on the routed levels: flat timing
+fails, the clock targets and cell shares pass.
 
-The routed partition of run `bank_route_G5` (commit 73e63d1) is drawn in
-`doc/images/dht_bank_routed.png` by `scripts/layout_png.py`: the four SRAMs
-along the north edge, the claim and in-flight logic in the band below
-them, and the pool port in the east column, with its pins on the lower
-east edge.
+What the last runs showed (records in `runs/bank_pins.rst`,
+`runs/engine_route.rst` sections 8 and 9, and `runs/own_checks.rst`):
 
-What the last runs showed (records in `runs/bank_final.rst` and
-`runs/engine_route.rst`):
-
-* Partition (`bank_route_G`, commit 2b9c3c7): the clock tree stage now
-  repairs on global route parasitics, with SLVT cells allowed from the tree
-  on. Setup after global routing went from -145 ps to -34.2 ps (TNS -24,722
-  to -135 ps), with no overflow, hold buffers at 6.4% of cell area and 127
-  SLVT cells (0.43%).
-* Partition detailed route: the router stalls near 1,200 violations at the
-  pool pins on the east edge, where 800 pins stand on every M4 track. The
-  route now ends after round 5 (commit 73e63d1, run `bank_route_G5`).
-* Partition sign-off (`bank_route_G5`): SIGNOFF FAIL, 20 checks passed,
-  with misses in placement, routing, DRC, LVS, slack, electrical and IR
-  drop, listed below and in `signoff/pending`.
-* Top (`engine_route_A`, commit d11318e, on the partition's earlier global
-  route views): at the clock tree stage the taps spread by 0.7 ps, the
-  latest register is at 502.8 ps and skew across both levels is 75.0 ps
-  (placement parasitics, estimates). Global routing ended without overflow
-  after 85 minutes, its congestion at the same pool pins, and the stage
-  then stopped in legalization (DPL-0036). The fix (commit 591576c) has not
-  been run.
+* Partition pins (run `bank_route_H`, commit d317a84): the east pins now
+  take every second M4 track. The detailed route fell to 54 violations in
+  15 rounds (run G had stalled near 1,200), all beside the first pool
+  response pins, where placement had packed cells at 96 to 104% of the
+  rows. Commit 420d624 holds global placement there to 60% of the sites
+  (run `bank_route_H2`, seen at placement and global route only).
+* Partition sign-off (`bank_route_H`, final stage made by hand without the
+  ECO stage): SIGNOFF FAIL, 20 passed. Placement (clock row taps) and IR
+  drop (rail vias under the SRAMs) now pass; open are routing (54), DRC (2
+  errors in the 40 windows checked), LVS (9 shorts), setup -84.7 ps at SS,
+  hold -8.9 ps at FF and 23 slew pins.
+* Partition ECO stage (commit 5c7f634): on the extracted route it repaired
+  setup from -84.7 to +5.3 ps; its full second route (about 100 minutes)
+  was stopped for time, and a trial of an incremental route failed.
+* Top (run `engine_route_C` on H's global route views): global route 20
+  minutes (85 in run A), detailed route 116 minutes to 3 violations at the
+  clock pin, cleared by the final stage's pin shape. Its sign-off fails:
+  setup is met and hold misses by -1.2 ps at FF; open are 433 slew pins,
+  LVS (852 untapped wells in the top's rows, and shorts and opens at the
+  partitions' pool request pins), the VSS drop (1.524% against 1.5%) and
+  the partition LEF, which differs from the global route views that the
+  top was built on. DRC found 12 errors in the 231 of 1,155 windows
+  checked: M4 spacing by the partition pins, and M6 and M7 width on the
+  H-tree, whose double-width rule is an even multiple of the minimum
+  width, which the deck bars.
+* Flat timing across both levels: pool response paths from the top into
+  each partition miss setup by -272.9 to -303.6 ps at SS, on unbuffered
+  nets with slews far over the limit; the partition's own -84.7 ps
+  repeats; hold misses by -0.8 ps inside each partition. Clock targets:
+  tap spread 1.4 ps, insertion 568.7 ps, skew 93.6 ps.
 
 The targets against the measured results are listed below. The testbench,
 coverage and mutant figures come from commit 3666b69, the four-state and
-scan shift figures from commit b55058b, and the partition's layout figures
-from the runs named in the table. The RTL has not changed since commit
-3666b69.
+scan shift figures from commit b55058b, and the layout figures from the
+runs named in the table. The RTL has not changed since commit 3666b69.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -67,34 +76,41 @@ from the runs named in the table. The RTL has not changed since commit
 | Testbench runs | all pass | 12 of 12, and 3 of 3 of the partition testbench | same |
 | Line and branch coverage | 90% | lines 100%, branches 99.5% (top) and 99.1% (partition) | `--only coverage` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19, partition 29 / 20 (with its own partition testbench) | `--only mutants` |
-| Partition cells (3 entries) | about 22,000 (ceiling 44,000) | 29,453 logic cells, 30,938 with taps, after routing (bank_route_G5) | `make bank-final` |
-| Partition utilization | 54% | 53.3% (bank_route_G5) | `make bank-final` |
-| Top cells of its own | about 16,000 (ceiling 32,000) | 24,499 logic cells placed (engine_route_A) | `make engine-place` |
-| Partition setup, SS | met | -89.1 ps, 233 endpoints (bank_route_G5 sign-off) | `signoff run signoff/dht_bank.toml` |
-| Partition hold, FF | met | -13.0 ps, 16 endpoints (same) | same |
-| Partition DRC and LVS | clean | 201 DRC errors, 131 shorts, 2 untapped wells (same) | same |
-| Partition IR drop | 0.5% share of 2% | VSS 0.553% (same) | same |
+| Partition cells (3 entries) | about 22,000 (ceiling 44,000) | 30,034 cells, 31,523 instances with taps, after routing (bank_route_H) | `make bank-route` |
+| Partition utilization | 54% | 53.6% (bank_route_H) | `make own-checks` |
+| Top cells of its own | about 16,000 (ceiling 32,000) | 28,071 after routing (engine_route_C) | `make own-checks` |
+| Partition setup, SS | met | -84.7 ps, 255 endpoints (bank_route_H sign-off, without the ECO stage) | `signoff run signoff/dht_bank.toml` |
+| Partition hold, FF | met | -8.9 ps, 9 endpoints (same) | same |
+| Partition DRC and LVS | clean | 2 DRC errors in 40 of 196 windows, 9 shorts, 54 route violations (same) | same |
+| Partition IR drop | 0.5% share of 2% | passes (same) | same |
 | Partition gate-level simulation, equivalence | pass | pass (same) | same |
-| Hold buffers | under 8% of cell area | partition 6.4% after routing (bank_route_G5), counted by cell name outside the cell share script, which needs the routed top | `make bank-final` |
-| SLVT cells | at most 25% | partition 127 of 29,453, 0.43% (bank_route_G5), counted the same way | `make bank-final` |
-| Tap spread, insertion, skew (SS) | 20 ps, 595 ps, 100 ps | 0.7, 502.8, 75.0 ps at the tree stage, estimates (engine_route_A) | `make engine-cts` |
+| Top setup and hold, sign-off | met | setup met, hold -1.2 ps at FF, 3 endpoints (engine_route_C sign-off) | `signoff run signoff/dht_engine.toml` |
+| Top DRC, LVS, IR drop | clean, 1.5% share | 12 DRC errors in 231 of 1,155 windows; LVS 852 untapped wells, 9 shorts, 845 opens; VSS drop 1.524% (engine_route_C sign-off) | same |
+| Flat timing, both levels, SS and FF, both modes | met | fails: pool response paths -303.6 ps, inside each partition -84.7 ps, scan input -32.8 ps, hold -0.8 ps inside each partition (engine_route_C with bank_route_H) | `make own-checks` |
+| Hold buffers | under 8% of cell area | partition 7.55%, top 4.64%, whole 6.95% (same) | `make own-checks` |
+| SLVT cells | at most 25% | partition 0.46%, top 0.00%, whole 0.37% (same) | `make own-checks` |
+| Tap spread, insertion, skew (SS) | 20 ps, 595 ps, 100 ps | 1.4, 568.7, 93.6 ps on the routed top (same) | `make own-checks` |
+| Plain channels | at most 12 um | 5.1 to 5.2 um (same) | `make own-checks` |
 | Protocol models | no error | no error, 3 runs | `make model` |
 | Four-state reset, Icarus | no unknown control output | none, top and partition | `make four-state` |
 | Scan shift through every chain | each chain shifts at its length | 20 of 20 chains on placed netlists; the partition's 4 of 4 on its routed netlist (bank_route_G5) | `make scan-shift`, and `make scan-shift-bank CHECK_BANK_ODB=build/dht_bank/results/6_final.odb` |
-| Flat timing and the own checks on routed levels | see the specification | not run: the top is not routed | `make own-checks` |
 
 Open items, each in `signoff/pending` with its figure:
 
-* The pool pins: 800 pins on every M4 track of the partition's east edge
-  stall its detailed route and crowd the top's global route. They must be
-  spread, which changes both levels.
-* The clock rows at the SRAM channel tops had no tap cells. Each now gets
-  one (commit 99c062c), run to the floorplan stage only.
-* Partition setup (-89 ps, claim state fanout into the pool port), hold
-  (-13 ps into SRAM write data), slew and the VSS drop share.
-* The top: global route with the legalization fix, detailed route, GDS and
-  `signoff run`; then flat timing and the other own checks, the R7 and R8
-  review runs, and RTL freeze with the outline.
+* Partition: the 54 route violations beside the pool response pins (the
+  pin strip of commit 420d624 has not been routed); setup, hold and slew,
+  which the ECO stage repairs before a second full route of about 100
+  minutes that has not finished in a run yet.
+* Top: the pool response nets need repair on extracted wires (433 slew
+  pins at SS, and the flat setup miss), which needs an ECO stage at the
+  top; the untapped wells of the top's rows; the VSS drop; the hold miss
+  at `hif_tx_in`; the H-tree's non-default rule, which must take an odd
+  multiple of the minimum width on M6 and M7.
+* The top was built on H's global route views and finished on H's final
+  GDS, so its tree was balanced to views whose clock path differs from
+  the routed partition's; the top has to be rebuilt on the final views.
+* RTL freeze with the outline, and a full `make signoff` from a clean
+  checkout.
 * Three mutants survive (two at the top, one in the partition). Each is
   argued, by tracing and not by proof, to change nothing at the ports
   (`doc/plan.rst`, section 9.4).
