@@ -49,8 +49,8 @@ What the last runs showed (records in `runs/bank_pins.rst`,
   minutes (85 in run A), detailed route 116 minutes to 3 violations at the
   clock pin, cleared by the final stage's pin shape. Its sign-off fails:
   setup is met and hold misses by -1.2 ps at FF; open are 433 slew pins,
-  LVS (852 untapped wells in the top's rows, and shorts and opens at the
-  partitions' pool request pins), the VSS drop (1.524% against 1.5%) and
+  LVS (852 untapped wells, the first listed inside a partition's area,
+  and shorts and opens at the partitions' pool request pins), the VSS drop (1.524% against 1.5%) and
   the partition LEF, which differs from the global route views that the
   top was built on. DRC found 12 errors in the 231 of 1,155 windows
   checked: M4 spacing by the partition pins, and M6 and M7 width on the
@@ -103,7 +103,7 @@ Open items, each in `signoff/pending` with its figure:
   minutes that has not finished in a run yet.
 * Top: the pool response nets need repair on extracted wires (433 slew
   pins at SS, and the flat setup miss), which needs an ECO stage at the
-  top; the untapped wells of the top's rows; the VSS drop; the hold miss
+  top; the 852 untapped wells (not traced yet); the VSS drop; the hold miss
   at `hif_tx_in`; the H-tree's non-default rule, which must take an odd
   multiple of the minimum width on M6 and M7.
 * The top was built on H's global route views and finished on H's final
