@@ -203,9 +203,12 @@ utl::info FLW 933 [format "H-tree: center (%.3f, %.3f) um, branches at x %.3f an
 # -----------------------------------------------------------------------------
 # Routing rule
 # -----------------------------------------------------------------------------
-# Double width and spacing on the trunk and the H. The router keeps these
-# nets on M6 and M7, because they have no register pin (MIN_CLK_ROUTING_LAYER).
-create_ndr -name htree -width {M6:M7 0.064} -spacing {M6:M7 0.064}
+# Three times the minimum width and twice the spacing on the trunk and the
+# H. The router keeps these nets on M6 and M7, because they have no register
+# pin (MIN_CLK_ROUTING_LAYER). The deck bars a width that is an even multiple
+# of the minimum (M6.W.3, M7.W.3): with twice the width, sign-off of run
+# engine_route_C found 6 such errors on the H. Three times has not been run.
+create_ndr -name htree -width {M6:M7 0.096} -spacing {M6:M7 0.064}
 foreach net [list $clock_net $trunk_net $bar_net {*}[dict values $arm_nets]] {
   assign_ndr -ndr htree -net [$net getName]
 }
