@@ -104,8 +104,9 @@ Open items, each in `signoff/pending` with its figure:
 * Top: the pool response nets need repair on extracted wires (433 slew
   pins at SS, and the flat setup miss), which needs an ECO stage at the
   top; the 852 untapped wells (not traced yet); the VSS drop; the hold miss
-  at `hif_tx_in`; the H-tree's non-default rule, which must take an odd
-  multiple of the minimum width on M6 and M7.
+  at `hif_tx_in`; the H-tree's non-default rule, which must not take an even
+  multiple of the minimum width on M6 and M7 (commit 9ccc061 sets three
+  times; not run).
 * The top was built on H's global route views and finished on H's final
   GDS, so its tree was balanced to views whose clock path differs from
   the routed partition's; the top has to be rebuilt on the final views.
