@@ -40,7 +40,7 @@ ENGINE_CLOCK_IN = $(ENGINE_CONFIG) flow/dht_engine/htree.tcl flow/dht_engine/htr
                   flow/dht_engine/clock.tcl constraints/dht_engine.func.sdc $(FLOW_LIBRARY) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) \
                   $(ENGINE_BUILD)/clock.settings $(ENGINE_BUILD)/place.sum
 ENGINE_GRT_IN   = $(ENGINE_CONFIG) flow/dht_engine/route.tcl $(ENGINE_BUILD)/cts.sum
-ENGINE_ROUTE_IN = $(ENGINE_CONFIG) $(ENGINE_BUILD)/grt.sum
+ENGINE_ROUTE_IN = $(ENGINE_CONFIG) $(FLOW_ECO) $(ENGINE_BUILD)/grt.sum
 ENGINE_FINAL_IN = $(ENGINE_CONFIG) flow/dht_engine/final_pre.tcl flow/dht_engine/final.tcl \
                   flow/dht_engine/htree_figures.tcl $(BANK_GDS) $(ENGINE_BUILD)/route.sum
 
@@ -117,8 +117,12 @@ $(ENGINE_BUILD)/grt.done: $(ENGINE_BUILD)/grt.sum
 	$(ENGINE_ORFS_LATE) do-5_1_grt
 	touch $@
 
+# The ECO on the routed wires runs inside the detailed route stage, as in
+# the partition (mk/flow.mk), and the log must show that it ran to its end.
 $(ENGINE_BUILD)/route.done: $(ENGINE_BUILD)/route.sum
-	$(ENGINE_ORFS_LATE) do-5_2_route do-5_3_fillcell do-5_route do-5_route.sdc
+	$(ENGINE_ORFS_LATE) POST_DETAIL_ROUTE_TCL=$(CURDIR)/$(FLOW_ECO) do-5_2_route
+	@grep -qE "FLW-0960.*ECO after|FLW-0963" $(ENGINE_BUILD)/logs/5_2_route.log
+	$(ENGINE_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
 $(ENGINE_BUILD)/final.done: $(ENGINE_BUILD)/final.sum

@@ -26,6 +26,11 @@ FLOW_DONT_USE_LATE := *x1p*_ASAP7* $(addsuffix _ASAP7*,$(FLOW_XP_CELLS)) SDF* IC
 FLOW_SETUP    := $(CURDIR)/flow/lib/setup.tcl
 FLOW_LIBRARY  := $(sort $(wildcard flow/lib/*.tcl))
 
+# The ECO on the routed wires runs inside each level's detailed route stage
+# (flow/eco/route_eco.tcl). It is given on the command line, with the
+# stage's other settings, so that adding it changed no earlier stage.
+FLOW_ECO      := flow/eco/route_eco.tcl
+
 # $(call flow_orfs,CONFIG,BUILD_DIR) runs ORFS on one block
 flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(1) NUM_CORES=$(FLOW_THREADS) \
@@ -64,7 +69,7 @@ BANK_PLACE_IN := $(BANK_CONFIG) flow/dht_bank/global_place_pre.tcl flow/dht_bank
 BANK_CLOCK_IN := $(BANK_CONFIG) flow/dht_bank/clock_pre.tcl flow/dht_bank/clock.tcl flow/dht_bank/route_pre.tcl \
                  constraints/dht_bank.func.sdc
 BANK_ROUTE_IN := $(BANK_CONFIG) $(wildcard flow/dht_bank/route*.tcl) constraints/dht_bank.func.sdc
-BANK_ECO_IN   := $(BANK_CONFIG) flow/dht_bank/eco.tcl constraints/dht_bank.func.sdc
+BANK_DRT_IN   := $(BANK_CONFIG) $(FLOW_ECO) flow/dht_bank/eco_legalize.tcl
 BANK_VIEW_IN  := $(BANK_CONFIG) flow/dht_bank/abstract.tcl constraints/dht_bank.func.sdc
 BANK_CORNERS  := slow typ fast
 
@@ -72,7 +77,7 @@ BANK_CORNERS  := slow typ fast
 # from the placed one (BANK_ABSTRACT_STAGE=place ABSTRACT_SOURCE=3_place).
 BANK_ABSTRACT_STAGE ?= final
 
-.PHONY: bank-synth bank-floorplan bank-gp bank-place bank-cts bank-grt bank-route bank-eco bank-final bank-abstract bank-ci
+.PHONY: bank-synth bank-floorplan bank-gp bank-place bank-cts bank-grt bank-route bank-final bank-abstract bank-ci
 
 bank-synth:     $(BANK_BUILD)/synth.done
 bank-floorplan: $(BANK_BUILD)/floorplan.done
@@ -81,7 +86,6 @@ bank-place:     $(BANK_BUILD)/place.done
 bank-cts:       $(BANK_BUILD)/cts.done
 bank-grt:       $(BANK_BUILD)/grt.done
 bank-route:     $(BANK_BUILD)/route.done
-bank-eco:       $(BANK_BUILD)/eco.done
 bank-final:     $(BANK_BUILD)/final.done
 bank-abstract:  $(foreach corner,$(BANK_CORNERS),$(BANK_BUILD)/abstract_$(corner).done)
 
@@ -101,8 +105,8 @@ $(BANK_BUILD)/cts.sum: flow-always
 $(BANK_BUILD)/route.sum: flow-always
 	$(call flow_sum,$(BANK_ROUTE_IN))
 
-$(BANK_BUILD)/eco.sum: flow-always
-	$(call flow_sum,$(BANK_ECO_IN))
+$(BANK_BUILD)/drt.sum: flow-always
+	$(call flow_sum,$(BANK_DRT_IN))
 
 # The stage that the views come from counts like a file
 $(BANK_BUILD)/abstract.settings: flow-always
@@ -148,21 +152,17 @@ $(BANK_BUILD)/grt.done: $(BANK_BUILD)/route.sum $(BANK_BUILD)/cts.done
 	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_1_grt
 	touch $@
 
-# The detailed route is kept as 5_2_drt.odb. The ECO stage reads it and
-# writes 5_2_route.odb, from which the fill and final stages go on.
-$(BANK_BUILD)/route.done: $(BANK_BUILD)/grt.done
-	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_2_route
-	cp $(BANK_RESULTS)/5_2_route.odb $(BANK_RESULTS)/5_2_drt.odb
-	touch $@
-
-$(BANK_BUILD)/eco.done: $(BANK_BUILD)/eco.sum $(BANK_BUILD)/route.done
-	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' RUN_SCRIPT=$(CURDIR)/flow/dht_bank/eco.tcl \
-	  RUN_LOG_NAME_STEM=5_2_eco run
-	@grep -qE "FLW-0960.*ECO after|FLW-0963" $(BANK_BUILD)/logs/5_2_eco.log
+# The detailed route stage runs the ECO after its first route, in the same
+# session, and keeps the route as it was before the ECO in 5_2_drt.odb. The
+# log must show that the ECO ran to its end, or found nothing to repair.
+$(BANK_BUILD)/route.done: $(BANK_BUILD)/drt.sum $(BANK_BUILD)/grt.done
+	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' POST_DETAIL_ROUTE_TCL=$(CURDIR)/$(FLOW_ECO) \
+	  ECO_PRE_LEGALIZE_TCL=$(CURDIR)/flow/dht_bank/eco_legalize.tcl do-5_2_route
+	@grep -qE "FLW-0960.*ECO after|FLW-0963" $(BANK_BUILD)/logs/5_2_route.log
 	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-$(BANK_BUILD)/final.done: $(BANK_BUILD)/eco.done
+$(BANK_BUILD)/final.done: $(BANK_BUILD)/route.done
 	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-finish
 	$(BANK_ORFS) do-gds
 	touch $@

@@ -111,10 +111,34 @@ export HOLD_SLACK_MARGIN      = 10
 # partition's clock latency, in ps for the slow and the fast corner
 export BANK_CLOCK_LATENCY    ?=
 
+# Margins for the repair on global route parasitics. Sign-off of run
+# engine_route_C found 433 pins over the slew limit at SS on the extracted
+# wires, most on the pool's read data nets, which the repair at global route
+# had seen as within the limit.
+export SLEW_MARGIN = 20
+export CAP_MARGIN  = 20
+
 # -----------------------------------------------------------------------------
 # Routing
 # -----------------------------------------------------------------------------
 export PRE_GLOBAL_ROUTE_TCL   = $(PROJECT_ROOT)/flow/dht_engine/route.tcl
+
+# Run engine_route_C was down to 4 violations by round 8 and to the 3 at the
+# clock pin by round 19, and ran all 64 rounds on them. The clock pin now gets
+# its rule's width before global routing (route.tcl). The route stops after
+# round 24; what is left then goes into the sign-off record.
+export DETAILED_ROUTE_END_ITERATION = 24
+
+# -----------------------------------------------------------------------------
+# ECO on the routed wires (flow/eco/route_eco.tcl)
+# -----------------------------------------------------------------------------
+# Small margins, since every buffer added here is a detour for the router.
+# The legalizer's bound is the global route stage's (route.tcl).
+export ECO_SLEW_MARGIN  = 5
+export ECO_CAP_MARGIN   = 5
+export ECO_SETUP_MARGIN = 5
+export ECO_HOLD_MARGIN  = 5
+export ECO_DETAIL_PLACEMENT_ARGS = -max_displacement {1300 260}
 
 # -----------------------------------------------------------------------------
 # Final report

@@ -1,0 +1,212 @@
+# =============================================================================
+# route_eco.tcl : timing and electrical ECO inside the detailed route stage
+# =============================================================================
+# POST_DETAIL_ROUTE_TCL of both levels (mk/flow.mk, mk/engine.mk). The flow
+# sources it after the first detailed route, in the same session, so the
+# router keeps its own view of the routed design for the second route.
+#
+# 1. Writes the detailed route as routed to 5_2_drt.odb.
+# 2. Extracts the routed wires (the extraction rules of the platform) and
+#    reads the result for every corner of the session.
+# 3. Repairs slew, capacitance, setup and hold on those parasitics, with the
+#    level's ECO_* margins.
+# 4. Legalizes only the cells that repair added, resized or swapped; all
+#    other cells are locked for that step.
+# 5. Removes the wires of every net whose terminals, or whose cells, changed,
+#    updates the global route of those nets, and routes again. The router
+#    leaves every other net as it is in its first rounds (its incremental
+#    mode), and from then on repairs what it finds near the new wires.
+# 6. Extracts again and logs the figures after the ECO. The flow then writes
+#    5_2_route.odb.
+#
+# Why in the stage's own session: run on the written database in a new
+# session, the router counted 1.28 million violations over the kept wires
+# in its first round (trial on run bank_route_G5), and 674,173 in a second
+# trial on run bank_route_H. A full new route of the partition took about
+# 100 minutes. The flow's own antenna repair after detailed routing works
+# the same way as this script, in the same session.
+#
+# With nothing to repair, steps 3 to 6 are left out and the routed design
+# goes on unchanged.
+
+set eco_results $::env(RESULTS_DIR)
+set eco_reports $::env(REPORTS_DIR)
+set eco_block [ord::get_db_block]
+
+foreach var {ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN} {
+  if {![info exists ::env($var)]} {
+    utl::error FLW 969 "ECO: $var is not set."
+  }
+}
+
+orfs_write_db $eco_results/5_2_drt.odb
+
+# -----------------------------------------------------------------------------
+# Extraction and figures
+# -----------------------------------------------------------------------------
+# One extraction model; the file is read for each corner of the session,
+# because one read_spef applies it to the first corner only.
+proc eco_extract {spef} {
+  if {![info exists ::eco_corner_defined]} {
+    define_process_corner -ext_model_index 0 X
+    set ::eco_corner_defined 1
+  }
+  extract_parasitics -ext_model_file $::env(RCX_RULES)
+  write_spef $spef
+  set scenes [sta::scenes]
+  if {[llength $scenes] > 1} {
+    foreach scene $scenes {
+      read_spef -corner $scene $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+# Worst setup and hold slack and the slew and capacitance violator counts,
+# one line each, so that the log states the ECO's effect
+proc eco_figures {label} {
+  # STA gives seconds
+  set setup [expr {[sta::worst_slack_cmd max] * 1e12}]
+  set hold  [expr {[sta::worst_slack_cmd min] * 1e12}]
+  set tns   [expr {[sta::total_negative_slack_cmd max] * 1e12}]
+  set slew  [sta::max_slew_violation_count]
+  set cap   [sta::max_capacitance_violation_count]
+  utl::info FLW 960 [format "ECO %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, slew violators %d, capacitance violators %d" \
+    $label $setup $tns $hold $slew $cap]
+}
+
+# Each net's terminals, and each cell's master, place and orientation, so
+# that the nets that repair touched can be found afterwards. A buffer that
+# repair removes, a cloned gate or a swapped pin changes the terminals of
+# nets whose cells are unchanged.
+proc eco_net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+
+proc eco_inst_key {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+eco_extract $eco_results/5_2_drt.spef
+eco_figures before
+report_checks -path_delay max -group_path_count 5 -format end > $eco_reports/eco_before_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $eco_reports/eco_before_hold.rpt
+
+set eco_clean [expr {[sta::worst_slack_cmd max] >= 0 && [sta::worst_slack_cmd min] >= 0
+                     && [sta::max_slew_violation_count] == 0 && [sta::max_capacitance_violation_count] == 0}]
+if {$eco_clean} {
+  utl::info FLW 963 "ECO: nothing to repair, the detailed route goes on unchanged."
+  return
+}
+
+# -----------------------------------------------------------------------------
+# Repair
+# -----------------------------------------------------------------------------
+set eco_insts [dict create]
+foreach inst [$eco_block getInsts] {
+  dict set eco_insts [$inst getName] [eco_inst_key $inst]
+}
+set eco_nets [dict create]
+foreach net [$eco_block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  dict set eco_nets [$net getName] [eco_net_terms $net]
+}
+
+global_route -start_incremental
+
+repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
+repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+# Only the cells that repair added or resized move in legalization. A level
+# may move new cells off areas without rows first (ECO_PRE_LEGALIZE_TCL).
+set eco_kept {}
+set eco_new 0
+foreach inst [$eco_block getInsts] {
+  if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+  set name [$inst getName]
+  if {[dict exists $eco_insts $name] && [dict get $eco_insts $name] eq [eco_inst_key $inst]} {
+    $inst setPlacementStatus LOCKED
+    lappend eco_kept $inst
+  } else {
+    incr eco_new
+  }
+}
+utl::info FLW 961 "ECO: $eco_new cells added or resized."
+if {[info exists ::env(ECO_PRE_LEGALIZE_TCL)] && $::env(ECO_PRE_LEGALIZE_TCL) ne ""} {
+  source $::env(ECO_PRE_LEGALIZE_TCL)
+}
+# The level's own bounds for the legalizer's moves
+if {[info exists ::env(ECO_DETAIL_PLACEMENT_ARGS)]} {
+  detailed_placement {*}$::env(ECO_DETAIL_PLACEMENT_ARGS)
+} elseif {[info exists ::env(DETAIL_PLACEMENT_ARGS)]} {
+  detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+} else {
+  detailed_placement
+}
+foreach inst $eco_kept {
+  $inst setPlacementStatus PLACED
+}
+check_placement -verbose
+
+# -----------------------------------------------------------------------------
+# Routing again
+# -----------------------------------------------------------------------------
+set eco_dirty [dict create]
+foreach inst [$eco_block getInsts] {
+  set name [$inst getName]
+  if {[dict exists $eco_insts $name] && [dict get $eco_insts $name] eq [eco_inst_key $inst]} continue
+  foreach iterm [$inst getITerms] {
+    set net [$iterm getNet]
+    if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+      dict set eco_dirty [$net getName] $net
+    }
+  }
+}
+foreach net [$eco_block getNets] {
+  if {[$net getSigType] in {POWER GROUND}} continue
+  set name [$net getName]
+  if {![dict exists $eco_nets $name] || [dict get $eco_nets $name] ne [eco_net_terms $net]} {
+    dict set eco_dirty $name $net
+  }
+}
+set eco_destroyed 0
+dict for {name net} $eco_dirty {
+  set wire [$net getWire]
+  if {$wire ne "NULL"} {
+    odb::dbWire_destroy $wire
+    incr eco_destroyed
+  }
+}
+# Overflow is left to the detailed router, so that the incremental global
+# route does not rip up other nets through crowded cells
+global_route -end_incremental -allow_congestion
+utl::info FLW 962 "ECO: [dict size $eco_dirty] nets touched, wires of $eco_destroyed removed."
+
+# The stage's own arguments, for the same number of rounds
+if {[info exists ::all_args]} {
+  set eco_route_args $::all_args
+} else {
+  utl::error FLW 968 "ECO: the detailed route arguments of the stage are not visible."
+}
+set eco_index [lsearch -exact $eco_route_args -output_drc]
+if {$eco_index >= 0} {
+  lset eco_route_args [expr {$eco_index + 1}] $eco_reports/5_eco_drc.rpt
+}
+detailed_route {*}$eco_route_args
+
+# -----------------------------------------------------------------------------
+# Figures after repair
+# -----------------------------------------------------------------------------
+eco_extract $eco_results/5_2_eco.spef
+eco_figures after
+report_checks -path_delay max -group_path_count 5 -format end > $eco_reports/eco_after_setup.rpt
+report_checks -path_delay min -group_path_count 5 -format end > $eco_reports/eco_after_hold.rpt
