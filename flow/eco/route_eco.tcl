@@ -1,33 +1,12 @@
 # =============================================================================
-# route_eco.tcl : timing and electrical ECO inside the detailed route stage
+# route_eco.tcl : repair on the routed wires, then route again
 # =============================================================================
-# POST_DETAIL_ROUTE_TCL of both levels (mk/flow.mk, mk/engine.mk). The flow
-# sources it after the first detailed route, in the same session, so the
-# router keeps its own view of the routed design for the second route.
-#
-# 1. Writes the detailed route as routed to 5_2_drt.odb.
-# 2. Extracts the routed wires (the extraction rules of the platform) and
-#    reads the result for every corner of the session.
-# 3. Repairs slew, capacitance, setup and hold on those parasitics, with the
-#    level's ECO_* margins.
-# 4. Legalizes only the cells that repair added, resized or swapped; all
-#    other cells are locked for that step.
-# 5. Removes the wires of every net whose terminals, or whose cells, changed,
-#    updates the global route of those nets, and routes again. The router
-#    leaves every other net as it is in its first rounds (its incremental
-#    mode), and from then on repairs what it finds near the new wires.
-# 6. Extracts again and logs the figures after the ECO. The flow then writes
-#    5_2_route.odb.
-#
-# Why in the stage's own session: run on the written database in a new
-# session, the router counted 1.28 million violations over the kept wires
-# in its first round (trial on run bank_route_G5), and 674,173 in a second
-# trial on run bank_route_H. A full new route of the partition took about
-# 100 minutes. The flow's own antenna repair after detailed routing works
-# the same way as this script, in the same session.
-#
-# With nothing to repair, steps 3 to 6 are left out and the routed design
-# goes on unchanged.
+# POST_DETAIL_ROUTE_TCL of both levels. It runs in the detailed route stage's
+# own session because the router keeps its view of the routed design there,
+# so its second route leaves untouched nets alone. Run in a new session on a
+# written database, the router counted 1.28 million violations over the kept
+# wires in its first round (run bank_route_G5), and 674,173 on run
+# bank_route_H.
 
 set eco_results $::env(RESULTS_DIR)
 set eco_reports $::env(REPORTS_DIR)
