@@ -33,7 +33,8 @@ ENGINE_ORFS_LATE = $(ENGINE_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)'
 ENGINE_SYNTH_IN = $(ENGINE_CONFIG) constraints/dht_engine.func.sdc $(FLOW_SETUP) mk/flow.mk \
                   mk/engine.mk $(ENGINE_RTL) $(BANK_LEF) $(BANK_LIB_SLOW)
 ENGINE_FLOOR_IN = $(ENGINE_CONFIG) flow/dht_engine/floorplan.tcl flow/dht_engine/power.tcl \
-                  $(FLOW_LIBRARY) $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_synth.sdc
+                  $(FLOW_LIBRARY) $(ENGINE_RESULTS)/1_2_yosys.v $(ENGINE_RESULTS)/1_synth.sdc \
+                  $(BANK_LEF)
 ENGINE_PLACE_IN = $(ENGINE_CONFIG) flow/dht_engine/place.tcl $(FLOW_LIBRARY) $(BANK_LIB_FAST) \
                   $(ENGINE_BUILD)/floorplan.sum
 ENGINE_CLOCK_IN = $(ENGINE_CONFIG) flow/dht_engine/htree.tcl flow/dht_engine/htree_figures.tcl \
@@ -58,8 +59,12 @@ engine-final:     $(ENGINE_BUILD)/final.done
 # -----------------------------------------------------------------------------
 # Checksums of each stage's inputs
 # -----------------------------------------------------------------------------
-# The bank LEF counts for synthesis, because the synthesized database holds
-# the abstract. The floorplan sums the netlist that synthesis wrote, so an
+# The bank LEF counts for synthesis and for the floorplan, because the
+# synthesized database holds the abstract and every later stage reads it
+# from there. Run engine_route_C kept a floorplan with an older abstract
+# (pins on every track) after its synthesis was rerun on new views with an
+# unchanged netlist, and sign-off found 845 opens and 9 shorts at the pins.
+# Otherwise the floorplan sums the netlist that synthesis wrote, so an
 # unchanged netlist keeps the floorplan. Placement follows the floorplan.
 $(ENGINE_BUILD)/synth.sum: flow-always | $(if $(filter $(BANK_BUILT),$(BANK_VIEWS)),bank-abstract)
 	$(call flow_sum,$(ENGINE_SYNTH_IN))

@@ -55,6 +55,31 @@ proc insert_clock_delay {block master pin name} {
   return [$buffer findITerm A]
 }
 
+# Takes back a delay buffer of insert_clock_delay, given its input pin
+proc remove_clock_delay {block pin} {
+  set buffer [$pin getInst]
+  set net [$pin getNet]
+  set delayed [[$buffer findITerm Y] getNet]
+  set sinks {}
+  foreach iterm [$delayed getITerms] {
+    if {[$iterm getInst] ne $buffer} {
+      lappend sinks $iterm
+    }
+  }
+  set held [$net isDoNotTouch]
+  $net setDoNotTouch 0
+  foreach iterm $sinks {
+    set inst_held [[$iterm getInst] isDoNotTouch]
+    [$iterm getInst] setDoNotTouch 0
+    $iterm disconnect
+    $iterm connect $net
+    [$iterm getInst] setDoNotTouch $inst_held
+  }
+  odb::dbInst_destroy $buffer
+  odb::dbNet_destroy $delayed
+  $net setDoNotTouch $held
+}
+
 # The clock gate (or "free") that each register's clock passes last
 proc clock_group {block pin} {
   set iterm [sta::sta_to_db_pin $pin]
@@ -227,12 +252,17 @@ if {$gap > 0} {
   set side tap
 }
 
+# A step that takes the gap past zero ends the chain. If the gap is then
+# wider than before, that step is taken back: in run engine_route_D the first
+# buffer ahead of the top branch moved it by about 39 ps, from +17 ps, and
+# the chain went on away from zero to -718 ps.
 set step 20.0
 set count 0
 while {abs($gap) > $step / 2} {
   if {$count == 30} {
     utl::error FLW 943 [format "levels still %.1f ps apart after %d delay buffers" $gap $count]
   }
+  set last_heads $heads
   set heads [lmap head $heads {
     insert_clock_delay $block $delay_master $head htree_${side}_delay${count}_[lsearch $heads $head]
   }]
@@ -242,6 +272,19 @@ while {abs($gap) > $step / 2} {
   set last $gap
   set gap [expr {[dict get $figures bank_mean] - [dict get $figures top_mean]}]
   set step [expr {max(1.0, abs($last - $gap))}]
+  if {$gap * $last <= 0} {
+    if {abs($gap) > abs($last)} {
+      foreach head $heads {
+        remove_clock_delay $block $head
+      }
+      set heads $last_heads
+      incr count -1
+      estimate_parasitics -placement
+      set figures [htree_figures slow]
+      set gap [expr {[dict get $figures bank_mean] - [dict get $figures top_mean]}]
+    }
+    break
+  }
 }
 global_connect
 foreach inst [$block getInsts] {

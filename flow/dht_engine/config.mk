@@ -77,6 +77,12 @@ OUTLINE       := $(shell awk -v width=$(word 1,$(BANK_SIZE)) -v height=$(word 2,
 export DIE_AREA          = 0 0 $(wordlist 5,6,$(OUTLINE))
 export CORE_AREA         = $(wordlist 1,4,$(OUTLINE))
 
+# The partition's taps are the LVT tap cell, and the LVS well check counts a
+# well as tapped only by a tap master that the top itself places. With the
+# kit's RVT tap here, sign-off of run engine_route_C found 852 partition
+# wells without a tap, 213 in each copy.
+export TAP_CELL_NAME     = TAPCELL_ASAP7_75t_L
+
 export MACRO_ROWS_HALO_X = 2.0
 export MACRO_ROWS_HALO_Y = 2.0
 export POST_FLOORPLAN_TCL = $(PROJECT_ROOT)/flow/dht_engine/floorplan.tcl

@@ -16,7 +16,10 @@ set_voltage_domain -name CORE -power VDD -ground VSS
 # -----------------------------------------------------------------------------
 # Rails and M5 straps serve the cells in the cross. M6 crosses the partitions
 # and picks up their M5 supply pins. M7 joins M6 to the M8/M9 mesh, which is
-# fed from the bump array and carries no signals.
+# fed from the bump array and carries no signals. At a mesh pitch of 43.2 um
+# the horizontal arm had its only M8 pair at its south edge; a drop analysis
+# of run engine_route_C with the partitions' own power put the VSS drop at
+# 5.24%, and 3.30% with the mesh at 21.6 um.
 define_pdn_grid -name top -voltage_domains CORE -pins {M9}
 
 add_pdn_stripe -grid top -layer M1 -width 0.018 -pitch 0.54 -offset 0 -followpins
@@ -24,8 +27,8 @@ add_pdn_stripe -grid top -layer M2 -width 0.018 -pitch 0.54 -offset 0 -followpin
 add_pdn_stripe -grid top -layer M5 -width 0.12  -spacing 0.072 -pitch 5.4  -offset 0.3
 add_pdn_stripe -grid top -layer M6 -width 0.288 -spacing 0.096 -pitch 10.8 -offset 2.7
 add_pdn_stripe -grid top -layer M7 -width 0.544 -spacing 0.128 -pitch 21.6 -offset 5.4
-add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.8   -pitch 43.2 -offset 10.8
-add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 0.8   -pitch 43.2 -offset 10.8
+add_pdn_stripe -grid top -layer M8 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 10.8
+add_pdn_stripe -grid top -layer M9 -width 1.6   -spacing 0.8   -pitch 21.6 -offset 10.8
 
 add_pdn_connect -grid top -layers {M1 M2}
 add_pdn_connect -grid top -layers {M2 M5}
