@@ -396,10 +396,15 @@ bank_route_G).
 Global route parasitics in turn miss what detailed routing adds: with
 setup at +8.4 ps after global routing, the RCX extraction of the routed
 partition read -84.7 ps on the claim to in-flight paths (run
-bank_route_H). So the partition's flow has an ECO stage after the detailed
-route: it extracts, repairs slew, capacitance, setup and hold on the
-extracted wires, legalizes only the cells that repair touched, and routes
-again from a new global route (``flow/dht_bank/eco.tcl``).
+bank_route_H). So the detailed route stage of both levels ends with an ECO
+(``flow/eco/route_eco.tcl``). It extracts the routed wires, repairs slew,
+capacitance, setup and hold on them, legalizes only the cells that repair
+touched, removes the wires of the nets whose terminals or cells changed,
+and routes again. The ECO runs in the stage's own session. There the
+router keeps its view of the routed design and leaves untouched nets alone
+in its first rounds. Two trials in a new session on the written database
+counted 1.28 million and 674,173 violations over the kept wires, and a
+full new route of the partition took about 100 minutes.
 
 Ring links and partition-to-top paths run between different taps and are
 hold-critical under 5% OCV. Hold buffers sit at the receiving end. Port
@@ -432,7 +437,21 @@ shared out between the levels, because their drops add:
 
 The drop analysis of each level uses 3 mW for each 256x128 SRAM and 5 mW for
 each 256x256 SRAM. The top's analysis must carry the load of all four
-partitions, not only that of its own cells and the pool SRAMs.
+partitions, not only that of its own cells and the pool SRAMs. The top's
+sign-off takes each partition's power from the partition's own sign-off
+report, so the partition's run must be complete when the top's starts.
+In the sign-off of run engine_route_C the partition report had been
+emptied by a partition run in progress, the partitions counted 0 W, and
+the VSS drop read 1.524%. A drop analysis of the same layout with each
+partition at 25.37 mW read 5.24%, with the worst points over the
+partitions. The M8 and M9 mesh pitch went from 43.2 to 21.6 um (3.30% in
+the same analysis), and the grid from M9 down to the partition pins is
+still open.
+
+The partition's abstract closes M1 to M5 and the implant layers over its
+whole outline. The top places the partition's own tap cell
+(``TAPCELL_ASAP7_75t_L``), because the LVS well check accepts only a tap
+master that the checked level places itself.
 
 8. Scan and clock gating
 ========================
@@ -541,9 +560,15 @@ in the chapter on protocol models. ``make model`` runs them outside CI.
 9.4 Surviving mutants
 ---------------------
 
-The mutant runs of commit 3666b69 leave three survivors, listed below with
-the reason why no test at the ports can catch them. Each reason comes from
-reading the RTL and tracing the mutant, not from a proof.
+The mutant runs of commit 3666b69 left three survivors. The partition
+testbench now catches the one in ``dht_ring_tx``: with the ring credits held
+back, probes wait in the ring transmitter while the rest of the partition is
+empty, and ``cfg_idle`` must stay low. On a copy of the RTL with the mutant
+applied, the table test fails with ``cfg_idle`` high while two ring
+operations wait for credits. The two survivors at the top are listed below
+with the reason why no test at the ports can catch them. The first reason
+comes from reading the RTL, the second from enumerating the counter's
+states, and neither is a formal proof.
 
 =========  ==========================================  =================================================
 Level      Mutant                                      Reason
@@ -551,11 +576,10 @@ Level      Mutant                                      Reason
 top        ``dht_dispatch`` idle without               A pending ``req0_valid`` has already spent a
            ``req0_valid``                              credit, so the credit term of idle is already 0.
 top        ``dht_pool`` ``alloc_wait[0]`` stuck at 1   The hold value alternates between 0 and 1, and
-           in its hold arm                             the allocator is ready at both.
-partition  ``dht_ring_tx`` busy without its queue      A queued ring operation without a credit means
-                                                       the neighbour's receive queue or pipeline is
-                                                       busy too, and the barrier waits for four idle
-                                                       cycles of all partitions.
+           in its hold arm                             the allocator is ready at both. Stepping both
+                                                       counters from reset under every input reaches
+                                                       only the pairs (0,0), (0,1), (1,1), (2,2) and
+                                                       (3,3), and ``alloc_wait <= 1`` agrees in each.
 =========  ==========================================  =================================================
 
 9.5 Own checks

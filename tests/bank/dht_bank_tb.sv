@@ -22,6 +22,8 @@ module dht_bank_tb;
   localparam int SWEEP_MAX_CYCLES = 320;
   localparam int DISPATCH_CREDITS = BANK_QUEUE_DEPTH;
   localparam int COLLECT_SLOTS    = RSP_SKID_DEPTH;
+  localparam int RING_CREDITS     = RING_QUEUE_DEPTH;
+  localparam int RING_BACKLOG     = 2;
   localparam int COUNTERS         = 6;
 
   // The partition registers rst_n once, so whatever it presents on the first
@@ -31,6 +33,10 @@ module dht_bank_tb;
   localparam int PHASE_OFF   = 0;
   localparam int PHASE_QUIET = 1;
   localparam int PHASE_RUN   = 2;
+
+  // Testbench code for an operation that leaves on ring_out. The next
+  // partition answers it, so this one gives no response.
+  localparam logic [3:0] ST_RING = 4'hF;
 
   localparam logic [5:0] COUNTER_OFFSET [COUNTERS] = '{
     CNT_LOOKUPS, CNT_INSERTS, CNT_HITS, CNT_PROBES, CNT_POOL_VISITS, CNT_FULLS
@@ -166,6 +172,10 @@ module dht_bank_tb;
   bank_op_t       held_op           = '0;
   logic [31:0]    counter_model [COUNTERS];
   answer_t        expected [int];
+  ring_op_t       ring_expected [int];
+  int             ring_owed         = 0;
+  int             ring_sent         = 0;
+  logic           ring_hold         = 1'b0;
   beat_t          beats [$];
 
   // ---------------------------------------------------------------------------
@@ -219,6 +229,28 @@ module dht_bank_tb;
     end
   endtask
 
+  // A lookup carries no value over the ring, so its value field is not read.
+  task automatic check_ring(input logic [RING_OP_W-1:0] raw);
+    ring_op_t op;
+    ring_op_t want;
+    int       tag;
+
+    op  = ring_op_t'(raw);
+    tag = int'(op.tag);
+    if (!ring_expected.exists(tag)) begin
+      fail($sformatf("ring operation with unknown tag %04h, key %08h", op.tag, op.key));
+      return;
+    end
+    want = ring_expected[tag];
+    ring_expected.delete(tag);
+    ring_sent++;
+
+    if (op.insert !== want.insert || op.source !== want.source || op.key !== want.key
+        || op.bucket !== want.bucket || (want.insert && op.value !== want.value)) begin
+      fail($sformatf("tag %04h: ring operation %h, expected %h", op.tag, op, want));
+    end
+  endtask
+
   // ===========================================================================
   // Collector, ring and pool side
   // ===========================================================================
@@ -252,11 +284,18 @@ module dht_bank_tb;
     end
     rsp_credit <= (skid_used > 0) && !rsp_hold && (!rsp_slow || cycle % 3 == 0);
 
-    // Ring and pool
-    if (ring_out_valid && phase != PHASE_OFF) begin
-      fail($sformatf("unexpected ring operation %h", ring_out_data));
+    // Ring
+    ring_owed = ring_owed - int'(ring_out_credit);
+    if (ring_out_valid && phase == PHASE_QUIET) fail("ring operation during reset or sweep");
+    if (ring_out_valid && phase == PHASE_RUN) begin
+      check_ring(ring_out_data);
+      ring_owed++;
+      if (ring_owed > RING_CREDITS) fail("ring operation sent without a ring credit");
+      if (cfg_idle) fail("cfg_idle high while a ring operation leaves");
     end
-    ring_out_credit <= ring_out_valid;
+    ring_out_credit <= (ring_owed > 0) && !ring_hold;
+
+    // Pool
     if (pool_req_valid && phase != PHASE_OFF) begin
       fail($sformatf("unexpected pool request, command %0d index %0d", pool_req_cmd, pool_req_addr));
     end
@@ -265,6 +304,7 @@ module dht_bank_tb;
     if (!rst_n) begin
       dispatch_credits = DISPATCH_CREDITS;
       skid_used        = 0;
+      ring_owed        = 0;
       rsp_credit      <= 1'b0;
       ring_out_credit <= 1'b0;
     end
@@ -309,13 +349,19 @@ module dht_bank_tb;
     op.data   = data;
     op.bucket = bucket;
     next_tag++;
-    expected[int'(op.tag)] = '{status, op.source, key, answer};
+    if (status == ST_RING) begin
+      ring_expected[int'(op.tag)] = '{kind == KIND_INSERT, op.source, op.tag, key, data[VALUE_W-1:0], bucket};
+    end else begin
+      expected[int'(op.tag)] = '{status, op.source, key, answer};
+    end
 
     case (status)
       ST_HIT:     begin count(LOOKUPS); count(HITS); end
       ST_MISS:    count(LOOKUPS);
       ST_STORED:  count(INSERTS);
       ST_UPDATED: begin count(INSERTS); count(HITS); end
+      ST_FULL:    begin count(INSERTS); count(FULLS); end
+      ST_RING:    begin count(kind == KIND_INSERT ? INSERTS : LOOKUPS); count(PROBES); end
       default:    ;
     endcase
 
@@ -366,17 +412,19 @@ module dht_bank_tb;
     int waited;
 
     waited = 0;
-    while ((beats.size() != 0 || expected.size() != 0) && waited < DRAIN_CYCLES) begin
+    while ((beats.size() != 0 || expected.size() != 0 || ring_expected.size() != 0) && waited < DRAIN_CYCLES) begin
       @(negedge clk);
       waited++;
     end
     if (waited >= DRAIN_CYCLES) begin
-      fail($sformatf("%0d operations unsent and %0d responses missing", beats.size(), expected.size()));
+      fail($sformatf("%0d operations unsent, %0d responses and %0d ring operations missing",
+                     beats.size(), expected.size(), ring_expected.size()));
       finish_run();
     end
 
     waited = 0;
-    while ((dispatch_credits != DISPATCH_CREDITS || skid_used != 0 || !cfg_idle) && waited < SETTLE_CYCLES) begin
+    while ((dispatch_credits != DISPATCH_CREDITS || skid_used != 0 || ring_owed != 0 || !cfg_idle)
+           && waited < SETTLE_CYCLES) begin
       @(negedge clk);
       waited++;
     end
@@ -398,6 +446,7 @@ module dht_bank_tb;
     phase = PHASE_OFF;
     beats.delete();
     expected.delete();
+    ring_expected.delete();
     holding = 1'b0;
     for (int index = 0; index < COUNTERS; index++) counter_model[index] = '0;
 
@@ -501,6 +550,43 @@ module dht_bank_tb;
   endtask
 
   // ---------------------------------------------------------------------------
+  // Ring operations waiting for credits
+  // ---------------------------------------------------------------------------
+  // Bucket 0x155 must be full. The first probes take every ring credit and
+  // the backlog waits in ring_tx. The rest of the pipeline empties, but the
+  // partition must not report idle until the credits come back.
+  task automatic ring_credit_hold();
+    int waited;
+
+    ring_hold = 1'b1;
+    ring_sent = 0;
+    for (int index = 0; index < RING_CREDITS + RING_BACKLOG; index++) begin
+      insert(32'h2222_0100 + index, 9'h155, 32'h0155_0100 + index, ST_RING);
+    end
+
+    waited = 0;
+    while (ring_sent < RING_CREDITS && waited < DRAIN_CYCLES) begin
+      @(negedge clk);
+      waited++;
+    end
+    for (int hold = 0; hold < HOLD_CYCLES; hold++) begin
+      @(negedge clk);
+      if (cfg_idle) begin
+        fail($sformatf("cfg_idle high with %0d ring operations waiting for credits", ring_expected.size()));
+        break;
+      end
+    end
+    if (ring_sent != RING_CREDITS || ring_expected.size() != RING_BACKLOG) begin
+      fail($sformatf("%0d ring operations sent and %0d waiting with %0d credits held",
+                     ring_sent, ring_expected.size(), RING_CREDITS));
+    end
+
+    ring_hold = 1'b0;
+    drain();
+    check_counters();
+  endtask
+
+  // ---------------------------------------------------------------------------
   // Inserts, lookups and their counters
   // ---------------------------------------------------------------------------
   task automatic test_table();
@@ -530,6 +616,26 @@ module dht_bank_tb;
     lookup(32'h2222_0002, 9'h155, ST_HIT, 27'h2BC_DEF0);
     drain();
     check_counters();
+
+    // Full bucket, probes over the ring
+    insert(32'h2222_0004, 9'h155, 32'h0155_0004, ST_RING);
+    lookup(32'h2222_0005, 9'h155, ST_RING);
+    lookup(32'h2222_0001, 9'h155, ST_HIT, 27'h11);
+    insert(32'h2222_0006, 9'h155, 32'h0155_0006, ST_RING, 1'b1);
+    lookup(32'h2222_0003, 9'h155, ST_HIT, 27'h13);
+    drain();
+    check_counters();
+
+    // Ring credits held
+    ring_credit_hold();
+
+    // Ring disabled
+    set_enable(4'hD);
+    insert(32'h2222_0007, 9'h155, 32'h0155_0007, ST_FULL);
+    lookup(32'h2222_0007, 9'h155, ST_MISS);
+    drain();
+    check_counters();
+    set_enable(4'hF);
 
     // Same key on req0 and req1
     insert(32'h3333_0001, 9'h1FF, 32'h0000_7777, ST_STORED, 1'b1);
