@@ -1,0 +1,123 @@
+==========================================
+Partition ECO in the detailed route stage
+==========================================
+
+1. Design of the ECO
+====================
+
+Run bank_route_H met setup at global route (+8.4 ps) and missed it by
+84.7 ps once the detailed route was extracted. The separate ECO stage of
+commit 5c7f634 repaired that on the extracted wires, but then removed every
+signal wire and routed the partition again, about 100 minutes. Two trials
+of a second route on the written database in a new session counted 1.28
+million (run bank_route_G5) and 674,173 (run bank_route_H) violations over
+the kept wires in round 0.
+
+Commit 4c5d093 moves the ECO into the detailed route stage itself, as
+``POST_DETAIL_ROUTE_TCL`` (``flow/eco/route_eco.tcl``), for both levels. In
+the stage's own session the router still holds its view of the routed
+design. Its second call updates that view from the database, keeps every
+net that still has its wires during its first rounds, and routes only the
+nets whose wires the ECO removed. This is how the flow's own antenna repair
+after detailed routing works.
+
+The script writes the route as it was to ``5_2_drt.odb``, extracts it and
+reads the SPEF for each corner, repairs slew, capacitance, setup and hold
+with the ``ECO_*`` margins (5 ps, 5%), locks every cell that repair left
+alone and legalizes the rest, removes the wires of every net whose
+terminals or cells changed, updates their global route with
+``-allow_congestion``, routes again with the stage's own arguments, and
+extracts once more for the figures after the ECO.
+
+A dry run on a copy of run H's detailed route (the second route replaced by
+a stub) gave these lines:
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO before: setup WNS -84.7 ps, TNS -4572.5 ps, hold WNS -0.8 ps, slew violators 23, capacitance violators 0
+   [INFO FLW-0961] ECO: 74 cells added or resized.
+   [INFO FLW-0962] ECO: 147 nets touched, wires of 114 removed.
+
+2. Run bank_route_H2 to GDS
+===========================
+
+H2 is the pin strip run of commit 420d624 (placement at 60% of the sites in
+a 12 um strip along the east pins, ``runs/bank_pins.rst`` section 4). Its
+global route database was kept, and the detailed route stage ran at commit
+4c5d093 with the ECO (``make bank-route``, 8 threads). The whole stage took
+1 hour 59 minutes.
+
+The first route reached 0 violations in round 13, after 70 minutes. Run H,
+without the strip, stopped after round 15 with 54 violations beside the
+first pool response pins. The counts after each round were as follows.
+
+======  ======  ======
+Round   H       H2
+======  ======  ======
+0       18,603  17,078
+1       6,283   5,179
+2       5,717   4,939
+3       1,569   902
+4       834     285
+5       553     87
+6       471     42
+7       409     29
+8       347     20
+9       257     20
+10      172     5
+11      142     4
+12      136     4
+13      94      0
+14      70
+15      54
+======  ======  ======
+
+The ECO on H2's extracted route found and repaired the following.
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO before: setup WNS -69.3 ps, TNS -2971.9 ps, hold WNS -1.2 ps, slew violators 21, capacitance violators 0
+   [INFO RSZ-0038] Inserted 20 buffers in 21 nets.
+   [INFO RSZ-0051] Resized 41 instances: 0 up, 0 up match, 0 down, 41 VT
+   [INFO RSZ-0032] Inserted 20 hold buffers.
+   [INFO FLW-0961] ECO: 84 cells added or resized.
+   [INFO FLW-0904] Moved 11 cells from over the SRAM row to the band.
+   [INFO FLW-0962] ECO: 175 nets touched, wires of 135 removed.
+
+The second route took 8 rounds to 0 violations (4,701, 736, 495, 77, 14, 7,
+7, 0) and about 36 minutes with its pin access, against 70 minutes for the
+first. The figures before and after the ECO come from the script's own
+extraction, with each corner's SPEF read.
+
+==========================  ===========  ==========
+Figure                      Before ECO   After ECO
+==========================  ===========  ==========
+setup WNS at SS             -69.3 ps     -8.6 ps
+setup TNS at SS             -2971.9 ps   -18.0 ps
+hold WNS at FF              -1.2 ps      +0.5 ps
+slew violators              21           22
+capacitance violators       0            1
+router violations           0            0
+==========================  ===========  ==========
+
+The setup paths left after the ECO end at input-side registers
+(``u_ingress/first_data[71]`` -8.6 ps, ``bank_id_q[1]`` -5.8 ps,
+``enable_q[2]`` -3.0 ps). The slew repair did not hold once the new nets
+were routed: 22 pins are over the limit again. One ECO round was run; a
+second round in the same session would need a change to the script and a
+new run of the stage.
+
+The flow's final report (``make bank-final``) read setup WNS -8.6 ps (TNS
+-18.0 ps) and hold WNS -2.9 ps (TNS -4.9 ps), with 31,471 instances. That
+report reads one SPEF for both corners. The three views were then written,
+one corner a session (``make bank-abstract``). The LEF is the same file as
+the one written from H2's global route for the top (``build/bank_views_H2_grt``),
+since the keep-outs now cover the whole outline.
+
+3. Not run or not checked
+=========================
+
+* The ECO ran one round. The slew pins and the setup miss after it were not
+  repaired again.
+* The trial in a new session was not repeated with the guides kept, so the
+  cause of its violation counts is not known.
