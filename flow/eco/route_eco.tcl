@@ -3,11 +3,16 @@
 # =============================================================================
 # POST_DETAIL_ROUTE_TCL of both levels. It runs in the detailed route stage's
 # own session because the router keeps its view of the routed design there,
-# so its second route leaves untouched nets alone. Run in a new session on a
-# written database, the router counted 1.28 million violations over the kept
-# wires in its first round (run bank_route_G5), and 674,173 on run
-# bank_route_H.
+# so its second route leaves untouched nets alone.
+#
+# Extraction runs in a process of its own on a written copy of the database
+# (extract.tcl). extract_parasitics drops the router's patches from the
+# database it runs in: with it in this session (runs bank_route_H2 and
+# engine_route_D, commit 0c97780), sign-off found 15,547 M2 minimum-area
+# errors and 7,644 V1 enclosure errors in the partition that the router had
+# left clean.
 
+set ::eco_dir [file dirname [file normalize [info script]]]
 set eco_results $::env(RESULTS_DIR)
 set eco_reports $::env(REPORTS_DIR)
 set eco_block [ord::get_db_block]
@@ -18,20 +23,17 @@ foreach var {ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN} {
   }
 }
 
-orfs_write_db $eco_results/5_2_drt.odb
-
 # -----------------------------------------------------------------------------
 # Extraction and figures
 # -----------------------------------------------------------------------------
-# One extraction model; the file is read for each corner of the session,
-# because one read_spef applies it to the first corner only.
-proc eco_extract {spef} {
-  if {![info exists ::eco_corner_defined]} {
-    define_process_corner -ext_model_index 0 X
-    set ::eco_corner_defined 1
-  }
-  extract_parasitics -ext_model_file $::env(RCX_RULES)
-  write_spef $spef
+# The SPEF is read for each corner of the session, because one read_spef
+# applies it to the first corner only.
+proc eco_extract {odb spef} {
+  orfs_write_db $odb
+  set ::env(ECO_EXTRACT_ODB) $odb
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  exec [info nameofexecutable] -no_init -no_splash -exit \
+    [file join $::eco_dir extract.tcl] >@ stdout 2>@ stderr
   set scenes [sta::scenes]
   if {[llength $scenes] > 1} {
     foreach scene $scenes {
@@ -74,7 +76,7 @@ proc eco_inst_key {inst} {
   return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
 }
 
-eco_extract $eco_results/5_2_drt.spef
+eco_extract $eco_results/5_2_drt.odb $eco_results/5_2_drt.spef
 eco_figures before
 report_checks -path_delay max -group_path_count 5 -format end > $eco_reports/eco_before_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $eco_reports/eco_before_hold.rpt
@@ -185,7 +187,7 @@ detailed_route {*}$eco_route_args
 # -----------------------------------------------------------------------------
 # Figures after repair
 # -----------------------------------------------------------------------------
-eco_extract $eco_results/5_2_eco.spef
+eco_extract $eco_results/5_2_eco.odb $eco_results/5_2_eco.spef
 eco_figures after
 report_checks -path_delay max -group_path_count 5 -format end > $eco_reports/eco_after_setup.rpt
 report_checks -path_delay min -group_path_count 5 -format end > $eco_reports/eco_after_hold.rpt
