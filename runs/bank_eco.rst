@@ -114,10 +114,39 @@ one corner a session (``make bank-abstract``). The LEF is the same file as
 the one written from H2's global route for the top (``build/bank_views_H2_grt``),
 since the keep-outs now cover the whole outline.
 
-3. Not run or not checked
+3. Patches lost to extraction
+=============================
+
+Sign-off of the route after the ECO (``signoff run signoff/dht_bank.toml
+-j 6 --record``, commit 0c97780) found the routing far from the router's
+own count of 0:
+
+.. code-block:: text
+
+   rules/Min_Area/M2 fail 15547
+   rules/Corner_Spacing/M3 fail 3311
+   rule/V1.M2.EN.2 fail 7644 of 'enclosure of V1 by M2 on one side : 5nm'
+
+``extract_parasitics`` drops the router's patches from the database it runs
+in, and the ECO had extracted twice in the routing session. The router's
+second call then kept the untouched nets as they stood in the database,
+without their patches. This is probably also why the two trials in a new
+session counted over a million violations: each extracted in the session
+that then routed. Commit 1b373f8 extracts in a process of its own on a
+written copy. A dry run of that version on a copy of run H's route gave
+the same figures as before; the full stage has not been run with it.
+
+The ECO's database was set aside (``5_2_route_eco.odb``), and the final
+stage, GDS and views were made by hand from the route as written before
+the ECO (``5_2_drt.odb``, 0 router violations), with the flow's own
+commands (``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds``
+and ``make bank-abstract``). They carry the setup miss of the route before
+the ECO.
+
+4. Not run or not checked
 =========================
 
+* The ECO stage with extraction in its own process has not run on a full
+  route at either level.
 * The ECO ran one round. The slew pins and the setup miss after it were not
   repaired again.
-* The trial in a new session was not repeated with the guides kept, so the
-  cause of its violation counts is not known.

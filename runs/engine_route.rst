@@ -420,3 +420,47 @@ path, review item R7, is ``u_passthru/bus_out[263]`` to
 clock arrives at 512.9 ps and the mean-arrival reference register's at
 515.5 ps, 2.6 ps later.
 
+
+10. Run engine_route_D
+======================
+
+Run D rebuilt the top from synthesis at commit fcae006 on the views of the
+partition's global route of run bank_route_H2 (``build/bank_views_H2_grt``).
+It carries these changes against run C:
+
+* the partition LEF closes M1 to M5 over the whole outline, so the views of
+  global route and of the routed partition are the same LEF file;
+* the floorplan sums the partition LEF. Run C's floorplan had been kept
+  from a partition abstract with the pool pins on every M4 track, which
+  explains its 845 opens, 9 shorts, 6 M4 spacing errors at the partition
+  pins and 909 LEF differences;
+* the top places the partition's tap cell (``TAPCELL_ASAP7_75t_L``). The
+  LVS well check counts only a tap master that the checked level places,
+  and counted all 852 partition wells of run C (213 in each copy) untapped;
+* SLEW_MARGIN and CAP_MARGIN of 20 for the repair at global route, M8 and
+  M9 at 21.6 um, the H-tree rule at three times the minimum width on M6 and
+  M7, and the clock pin widened to the rule before global routing.
+
+The first CTS attempt stopped with FLW-0943: the level balance put a
+buffer ahead of the top branch at a gap of +17.0 ps, the gap moved by about
+39 ps, and the chain went on away from zero to -718.0 ps. The balance now
+ends when the gap passes zero and takes the step back if it widened the
+gap. The rerun kept the gap of 17.0 ps with no buffer.
+
+The global route took 34 minutes without overflow. Its repair found 425
+slew violations (137 cells resized, 21 buffers), and the stage ended at
+setup WNS +6.4 ps and hold WNS +10.2 ps. The detailed route reached 0
+violations in round 8, after 98 minutes (13,787, 2,365, 1,769, 131, 23, 4,
+3, 3, 0). In run C the clock pin's three violations had kept it going for
+all 64 rounds.
+
+The ECO in the stage's session read setup WNS +24.6 ps, hold WNS -2.7 ps
+and 36 slew violators on the extracted route, and touched 18 cells and 36
+nets. It extracted in the routing session, which drops the router's
+patches, and run bank_route_H2's sign-off showed what that does (see
+``runs/bank_eco.rst``). The ECO route was therefore stopped, and the final
+stage ran by hand from the route as written before the ECO
+(``5_2_drt.odb``), with the partition GDS of H2's route before its ECO.
+The flow's final report read setup WNS +24.6 ps, hold WNS -3.6 ps (7
+endpoints, TNS -14.2 ps) and 36 slew violators, with 32,176 instances.
+
