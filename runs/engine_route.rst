@@ -464,3 +464,41 @@ stage ran by hand from the route as written before the ECO
 The flow's final report read setup WNS +24.6 ps, hold WNS -3.6 ps (7
 endpoints, TNS -14.2 ps) and 36 slew violators, with 32,176 instances.
 
+
+11. Drop analysis with the partitions' power
+============================================
+
+The top's sign-off takes each partition's power from the partition's own
+sign-off report. In the sign-off of run C that report had just been emptied
+by a partition run in progress, so the four partitions counted 0 W and the
+VSS drop read 1.524%. The analysis was repeated outside sign-off with
+OpenROAD's PDNSim, on copies of sign-off's own IR scripts and C's routed
+database, with each partition at its own 25.37 mW. The grid was rebuilt in
+memory for each candidate and never written back.
+
+===============================================  ==========  ==========
+Grid                                             VSS drop    VDD drop
+===============================================  ==========  ==========
+run C (M8 and M9 at 43.2 um)                     5.24%       not run
+M8 and M9 at 21.6 um (run D)                     3.29%       3.18%
+M6 on the partition row centres, M8 and M9 at    0.98%       0.85%
+9.9 and 5.4 um, wide M6 pair per row
+===============================================  ==========  ==========
+
+With one layer's resistance set to zero at a time, the partition's own M5
+supply pins dominate. The analysis feeds each partition at the middle of
+each of its 32 M5 pin straps per rail, and the current runs along a
+0.12 um M5 strap (about 3.9 ohm per um) to the nearest top M6 strap, 4.0
+and 6.8 um away in the north row. Zero resistance on M5 and V5 took the
+drop from 3.29% to 0.82%, and on M9 it changed nothing.
+
+The last grid puts a wide M6 pair and an M8 pair on each partition row's
+centre line and spaces the regular straps from it. It costs 16 more M6
+power tracks across the die (7.4% of them, from 7.1%) and leaves M7
+unchanged. Two windows of sign-off's DRC deck on the rebuilt grid showed no
+rule class that sign-off judges. Its gain depends on where the analysis
+injects the partition's current. In silicon that current spreads along the
+straps, so the real improvement is smaller, and wider M5 supply pins in the
+partition (0.312 um modelled: 0.85% on a similar grid) would add margin
+that does not depend on the model. Neither change is in the flow yet. The
+full study is not committed; its grid script is summarised here.

@@ -11,61 +11,51 @@ register stages. The block is built in ASAP7 for 800 MHz at the slow corner
 
 ![Routed top level](doc/images/dht_engine_routed.png)
 
-The picture shows the routed top level of run `engine_route_C` (final
-stage at commit 191890b), drawn from its final database by
+The picture shows the routed top level of run `engine_route_D` (final
+stage at commit 1b373f8), drawn from its final database by
 `scripts/layout_png.py`: the four partitions in a 2x2 array around the
 central cross, the two pool SRAMs in the vertical arm, and the top's own
 cells coloured by unit. Ingress and hash sit at the west end of the
 horizontal arm, the pool logic beside the pool SRAMs, and the bus
 registers at the north and south ends of the vertical arm. The routed
-partition of run `bank_route_H` is drawn in
+partition of run `bank_route_H2` is drawn in
 `doc/images/dht_bank_routed.png`.
 
 ## Status
 
 The design is **not signed off**, and the RTL is **not frozen**. Both
 levels are routed to GDS and each has a full `signoff run` on record; both
-fail. The project's own checks have run on the routed levels: flat timing
-fails, the clock targets and cell shares pass.
+fail. The figures below come from the partition's run `bank_route_H2` and
+the top's run `engine_route_D`, whose records are `runs/bank_eco.rst` and
+`runs/engine_route.rst` section 10.
 
-What the last runs showed (records in `runs/bank_pins.rst`,
-`runs/engine_route.rst` sections 8 and 9, and `runs/own_checks.rst`):
-
-* Partition pins (run `bank_route_H`, commit d317a84): the east pins now
-  take every second M4 track. The detailed route fell to 54 violations in
-  15 rounds (run G had stalled near 1,200), all beside the first pool
-  response pins, where placement had packed cells at 96 to 104% of the
-  rows. Commit 420d624 holds global placement there to 60% of the sites
-  (run `bank_route_H2`, seen at placement and global route only).
-* Partition sign-off (`bank_route_H`, final stage made by hand without the
-  ECO stage): SIGNOFF FAIL, 20 passed. Placement (clock row taps) and IR
-  drop (rail vias under the SRAMs) now pass; open are routing (54), DRC (2
-  errors in the 40 windows checked), LVS (9 shorts), setup -84.7 ps at SS,
-  hold -8.9 ps at FF and 23 slew pins.
-* Partition ECO stage (commit 5c7f634): on the extracted route it repaired
-  setup from -84.7 to +5.3 ps; its full second route (about 100 minutes)
-  was stopped for time, and a trial of an incremental route failed.
-* Top (run `engine_route_C` on H's global route views): global route 20
-  minutes (85 in run A), detailed route 116 minutes to 3 violations at the
-  clock pin, cleared by the final stage's pin shape. Its sign-off fails:
-  setup is met and hold misses by -1.2 ps at FF; open are 433 slew pins,
-  LVS (852 untapped wells, the first listed inside a partition's area,
-  and shorts and opens at the partitions' pool request pins), the VSS drop (1.524% against 1.5%) and
-  the partition LEF, which differs from the global route views that the
-  top was built on. DRC found 12 errors in the 231 of 1,155 windows
-  checked: M4 spacing by the partition pins, and M6 and M7 width on the
-  H-tree, whose double-width rule is an even multiple of the minimum
-  width, which the deck bars.
-* Flat timing across both levels: pool response paths from the top into
-  each partition miss setup by -272.9 to -303.6 ps at SS, on unbuffered
-  nets with slews far over the limit; the partition's own -84.7 ps
-  repeats; hold misses by -0.8 ps inside each partition. Clock targets:
-  tap spread 1.4 ps, insertion 568.7 ps, skew 93.6 ps.
+* Partition (`bank_route_H2`): the pin strip of commit 420d624 let the
+  detailed route reach 0 violations in round 13 (run H stopped at 54).
+  Sign-off passes routing, DRC (in the 40 of 196 windows that it draws),
+  LVS, IR drop (0.217%), hold and 21 other checks. Open: setup -69.3 ps at
+  SS (212 endpoints), 21 slew pins at SS, and one clock pin at 120.2 ps
+  slew at TT.
+* ECO in the detailed route stage (`flow/eco/route_eco.tcl`): on H2 it
+  repaired setup from -69.3 to -8.6 ps and its second route took 36
+  minutes to 0 violations. It extracted in the routing session, which drops
+  the router's patches, so its database broke minimum-area and enclosure
+  rules at sign-off and was set aside. Commit 1b373f8 extracts in a process
+  of its own; that version has only had a dry run. Both levels' final
+  stages were made by hand from the route before the ECO.
+* Top (`engine_route_D`, on the views of H2's global route, which now share
+  the routed partition's LEF): the partition LEF matches, hold misses by
+  1.3 ps at FF (2 endpoints at `hif_tx_in`), setup is met, 38 slew pins at
+  SS (433 in run C), and one clock pin at 99.1 ps slew at TT.
+* IR drop at the top: run C's sign-off counted the partitions at 0 W,
+  because the partition's own report was being rewritten. Counted, the
+  VSS drop of C's layout is 5.24% against 1.5%. A grid study on C's layout
+  is in `runs/engine_route.rst` section 11; its grid is not in the flow yet.
 
 The targets against the measured results are listed below. The testbench,
-coverage and mutant figures come from commit 3666b69, the four-state and
-scan shift figures from commit b55058b, and the layout figures from the
-runs named in the table. The RTL has not changed since commit 3666b69.
+coverage and mutant figures come from commit 3666b69 (the partition's
+mutant figure from commit d835a87), the four-state and scan shift figures
+from commit b55058b, and the layout figures from the runs named in the
+table. The RTL has not changed since commit 3666b69.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -75,21 +65,23 @@ runs named in the table. The RTL has not changed since commit 3666b69.
 | Pass-through latency | exactly 4 cycles | 4 in every run | same |
 | Testbench runs | all pass | 12 of 12, and 3 of 3 of the partition testbench | same |
 | Line and branch coverage | 90% | lines 100%, branches 99.5% (top) and 99.1% (partition) | `--only coverage` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19, partition 29 / 20 (with its own partition testbench) | `--only mutants` |
-| Partition cells (3 entries) | about 22,000 (ceiling 44,000) | 30,034 cells, 31,523 instances with taps, after routing (bank_route_H) | `make bank-route` |
-| Partition utilization | 54% | 53.6% (bank_route_H) | `make own-checks` |
-| Top cells of its own | about 16,000 (ceiling 32,000) | 28,071 after routing (engine_route_C) | `make own-checks` |
-| Partition setup, SS | met | -84.7 ps, 255 endpoints (bank_route_H sign-off, without the ECO stage) | `signoff run signoff/dht_bank.toml` |
-| Partition hold, FF | met | -8.9 ps, 9 endpoints (same) | same |
-| Partition DRC and LVS | clean | 2 DRC errors in 40 of 196 windows, 9 shorts, 54 route violations (same) | same |
-| Partition IR drop | 0.5% share of 2% | passes (same) | same |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19, partition 30 / 20 (with its own partition testbench) | `--only mutants` |
+| Partition cells (3 entries) | about 22,000 (ceiling 44,000) | 31,471 instances with taps, after routing (bank_route_H2) | `make bank-final` |
+| Partition utilization | 54% | 53.6% (bank_route_H2) | `make own-checks` |
+| Top instances | about 16,000 cells of its own (ceiling 32,000) | 32,176 instances with taps after routing (engine_route_D) | `make engine-final` |
+| Partition setup, SS | met | -69.3 ps, 212 endpoints (bank_route_H2 sign-off, route before the ECO) | `signoff run signoff/dht_bank.toml` |
+| Partition hold, FF | met | +1.5 ps (same) | same |
+| Partition routing, DRC and LVS | clean | 0 route violations, 0 DRC errors in 40 of 196 windows, LVS clean (same) | same |
+| Partition slew and clock slew | within limits | 21 pins over at SS; one clock pin at 120.2 ps at TT (same) | same |
+| Partition IR drop | 0.5% share of 2% | 0.217% (same) | same |
 | Partition gate-level simulation, equivalence | pass | pass (same) | same |
-| Top setup and hold, sign-off | met | setup met, hold -1.2 ps at FF, 3 endpoints (engine_route_C sign-off) | `signoff run signoff/dht_engine.toml` |
-| Top DRC, LVS, IR drop | clean, 1.5% share | 12 DRC errors in 231 of 1,155 windows; LVS 852 untapped wells, 9 shorts, 845 opens; VSS drop 1.524% (engine_route_C sign-off) | same |
-| Flat timing, both levels, SS and FF, both modes | met | fails: pool response paths -303.6 ps, inside each partition -84.7 ps, scan input -32.8 ps, hold -0.8 ps inside each partition (engine_route_C with bank_route_H) | `make own-checks` |
-| Hold buffers | under 8% of cell area | partition 7.55%, top 4.64%, whole 6.95% (same) | `make own-checks` |
-| SLVT cells | at most 25% | partition 0.46%, top 0.00%, whole 0.37% (same) | `make own-checks` |
-| Tap spread, insertion, skew (SS) | 20 ps, 595 ps, 100 ps | 1.4, 568.7, 93.6 ps on the routed top (same) | `make own-checks` |
+| Top setup and hold, sign-off | met | setup met, hold -1.3 ps at FF, 2 endpoints (engine_route_D sign-off) | `signoff run signoff/dht_engine.toml` |
+| Top LVS, IR drop | clean, 1.5% share | LVS clean; VSS 3.296%, VDD 3.181% (same) | same |
+| Top slew and clock slew | within limits | 38 pins over at SS; one clock pin at 99.1 ps at TT (same) | same |
+| Flat timing, both levels, SS and FF, both modes | met | fails: pool response paths -327.7 to -525.6 ps, inside each partition -69.3 ps, scan input -36.5 ps; hold met (engine_route_D with bank_route_H2) | `make own-checks` |
+| Hold buffers | under 8% of cell area | partition 7.26%, top 3.74%, whole 6.54% (same) | `make own-checks` |
+| SLVT cells | at most 25% | partition 0.36%, top 0.00%, whole 0.29% (same) | `make own-checks` |
+| Tap spread, insertion, skew (SS) | 20 ps, 595 ps, 100 ps | 1.2, 538.9, 137.0 ps on the routed top (same) | `make own-checks` |
 | Plain channels | at most 12 um | 5.1 to 5.2 um (same) | `make own-checks` |
 | Protocol models | no error | no error, 3 runs | `make model` |
 | Four-state reset, Icarus | no unknown control output | none, top and partition | `make four-state` |
@@ -97,23 +89,22 @@ runs named in the table. The RTL has not changed since commit 3666b69.
 
 Open items, each in `signoff/pending` with its figure:
 
-* Partition: the 54 route violations beside the pool response pins (the
-  pin strip of commit 420d624 has not been routed); setup, hold and slew,
-  which the ECO stage repairs before a second full route of about 100
-  minutes that has not finished in a run yet.
-* Top: the pool response nets need repair on extracted wires (433 slew
-  pins at SS, and the flat setup miss), which needs an ECO stage at the
-  top; the 852 untapped wells (not traced yet); the VSS drop; the hold miss
-  at `hif_tx_in`; the H-tree's non-default rule, which must not take an even
-  multiple of the minimum width on M6 and M7 (commit 9ccc061 sets three
-  times; not run).
-* The top was built on H's global route views and finished on H's final
-  GDS, so its tree was balanced to views whose clock path differs from
-  the routed partition's; the top has to be rebuilt on the final views.
+* The stage ECO with extraction in its own process (commit 1b373f8) has to
+  run at both levels; it repaired the partition's setup to -8.6 ps before
+  its database was set aside. Setup, slew and the flat pool response paths
+  wait on it.
+* The top's power grid: 3.3% drop against 1.5%, with the partitions'
+  supply pins dominating. A grid study (`runs/engine_route.rst` section 11)
+  and wider partition M5 pins are the next steps.
+* Clock skew across the levels, 137.0 ps against 100 ps: the pass-through
+  bus's first stage is clocked early.
+* One clock pin at each level over the clock slew limit at TT, and the
+  hold miss of 1.3 ps at `hif_tx_in`.
+* Top DRC: see the sign-off record of run engine_route_D.
 * RTL freeze with the outline, and a full `make signoff` from a clean
   checkout.
-* Three mutants survive (two at the top, one in the partition). Each is
-  argued, by tracing and not by proof, to change nothing at the ports
+* Two mutants survive at the top. Each is argued, by tracing and by
+  enumerating states but not by proof, to change nothing at the ports
   (`doc/plan.rst`, section 9.4).
 
 ## Using the repository
