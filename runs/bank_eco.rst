@@ -107,9 +107,9 @@ were routed: 22 pins are over the limit again. One ECO round was run; a
 second round in the same session would need a change to the script and a
 new run of the stage.
 
-The flow's final report (``make bank-final``) read setup WNS -8.6 ps (TNS
--18.0 ps) and hold WNS -2.9 ps (TNS -4.9 ps), with 31,471 instances. That
-report reads one SPEF for both corners. The three views were then written,
+The flow's final report of this database (``make bank-final``) read setup
+WNS -8.6 ps (TNS -18.0 ps) and hold WNS -2.9 ps (TNS -4.9 ps), with 31,471
+instances. That report reads one SPEF for both corners. The three views were then written,
 one corner a session (``make bank-abstract``). The LEF is the same file as
 the one written from H2's global route for the top (``build/bank_views_H2_grt``),
 since the keep-outs now cover the whole outline.
@@ -140,8 +140,26 @@ The ECO's database was set aside (``5_2_route_eco.odb``), and the final
 stage, GDS and views were made by hand from the route as written before
 the ECO (``5_2_drt.odb``, 0 router violations), with the flow's own
 commands (``do-5_3_fillcell do-5_route do-5_route.sdc do-finish do-gds``
-and ``make bank-abstract``). They carry the setup miss of the route before
-the ECO.
+and ``make bank-abstract``). Its final report read setup WNS -69.3 ps and
+hold WNS -4.1 ps, with 21 slew violations.
+
+Sign-off of that final stage (``signoff run signoff/dht_bank.toml -j 8
+--record``, commit 2124a00) gave SIGNOFF FAIL with 21 passed. The checks
+that failed on the ECO database now pass, and so does hold.
+
+==============  =========================================================
+Check           Result
+==============  =========================================================
+routing         0 violations, no open or short
+drc             0 errors in the 40 of 196 windows that the deck ran on
+lvs             clean: no untapped well, short or open
+ir              VDD 0.218%, VSS 0.216%
+slack           setup -69.3 ps at SS (212 endpoints, ``u_claim/b_sram[1]``
+                into ``u_pool_port/pool_req_data[91]``); hold +1.5 ps
+electrical      21 pins over the slew limit at SS, worst 405 ps
+clocks          ``u_ring_tx/ring_out_valid`` clock pin at 120.2 ps against
+                60 ps, at TT only
+==============  =========================================================
 
 4. Not run or not checked
 =========================

@@ -30,10 +30,11 @@ engine_route_C,5c7f634,dht_engine,global route,3.1,,10.0,0,,86333,views of bank_
 engine_route_C_drt,c8a885c,dht_engine,detailed route,,,,,3,86333,64 rounds in 116 min; the 3 are M7 rectangles-only at the clock pin
 engine_route_C_final,191890b,dht_engine,final,17.2,0,-8.4,,,86333,flow's final report; 418 slew violations; partition GDS of bank_route_H
 flat_timing_C,5cafc10,both,flat timing,-303.6,,-0.8,,,,make own-checks; pool response paths from the top -272.9 to -303.6 ps; inside each partition -84.7 ps; tap spread 1.4 ps; insertion 568.7 ps; skew 93.6 ps
-bank_route_H2_drt,4c5d093,dht_bank,detailed route,,,,,0,31471,pin strip; 0 violations in round 13 (70 min); stage ECO after it: setup -69.3 to -8.6 ps and 0 violations in 8 rounds (36 min) but in-session extraction dropped the router's patches; ECO database set aside
-bank_route_H2_final,1b373f8,dht_bank,final (by hand from the route before the ECO),-8.6,-18.0,-2.9,0,0,31471,flow's final report of the ECO database; final stage then redone by hand from 5_2_drt.odb for sign-off
+bank_route_H2_drt,4c5d093,dht_bank,detailed route,,,,,0,9903.5,pin strip; 0 violations in round 13 (70 min); stage ECO after it: setup -69.3 to -8.6 ps and 0 violations in 8 rounds (36 min) but in-session extraction dropped the router's patches; ECO database set aside
+bank_route_H2_eco_final,0c97780,dht_bank,final of the ECO database,-8.6,-18.0,-2.9,0,,,flow's final report; set aside because the ECO's in-session extraction dropped the router's patches
+bank_route_H2_final,1b373f8,dht_bank,final (by hand from the route before the ECO),-69.3,-2971.9,-4.1,0,0,9903.5,flow's final report (one SPEF for both corners); 21 slew violations; the database that sign-off judged
 bank_signoff_H2,2124a00,dht_bank,sign-off,-69.3,,1.5,,0,,signoff run FAIL (21 passed); routing, DRC (40 of 196 windows) and LVS clean; IR 0.217%; 21 slew pins at SS; one clock pin at 120.2 ps slew at TT
 engine_route_D,fcae006,dht_engine,global route,6.4,0,10.2,0,,,views of bank_route_H2 global route (same LEF as the routed partition); tap cell TAPCELL_ASAP7_75t_L; M8/M9 at 21.6 um; global route 34 min
-engine_route_D_drt,0c97780,dht_engine,detailed route,24.6,0,-2.7,,0,32176,0 violations in round 8 (98 min); stage ECO stopped for the patch problem; final stage by hand from the route before the ECO
+engine_route_D_drt,0c97780,dht_engine,detailed route,24.6,0,-2.7,,0,86259.5,0 violations in round 8 (98 min); stage ECO stopped for the patch problem; final stage by hand from the route before the ECO
 engine_signoff_D,2124a00,dht_engine,sign-off,,,-1.3,,,,see runs/engine_route.rst section 10; LVS clean; macros pass; IR 3.296% VSS with the partitions counted; 38 slew pins at SS
 flat_timing_D,1b373f8,both,flat timing,-525.6,,1.5,,,,make own-checks; pool response paths -327.7 to -525.6 ps; inside each partition -69.3 ps; tap spread 1.2 ps; insertion 538.9 ps; skew 137.0 ps
