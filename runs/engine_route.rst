@@ -465,6 +465,29 @@ The flow's final report read setup WNS +24.6 ps, hold WNS -3.6 ps (7
 endpoints, TNS -14.2 ps) and 36 slew violators, with 32,176 instances.
 
 
+Sign-off of run D (``signoff run signoff/dht_engine.toml -j 8 --record``,
+commit 2124a00, 53 minutes, after the partition's own run had finished)
+gave SIGNOFF FAIL with 21 passed. Macros, DRC and LVS failed only on their
+old pending rows, which are gone.
+
+==============  =========================================================
+Check           Result
+==============  =========================================================
+macros          the partition LEF matches the top's database
+lvs             clean: no untapped well, short or open
+drc             0 errors in the 231 of 1,155 windows that the deck ran on
+routing         0 violations
+ir              VSS 3.296%, VDD 3.181% against 1.5%, with the partitions
+                at their own 25.44 mW
+slack           setup met; hold -1.3 ps at FF (2 endpoints, ``hif_tx_in``)
+electrical      38 pins over the slew limit at SS, worst 374 ps
+clocks          ``u_passthru/stage1[4]`` clock pin at 99.1 ps against 60 ps,
+                at TT only
+levels          the partition's own run fails
+others          gatesim, equiv, bench, coverage, mutants, crossings, power,
+                sdc and the rest pass
+==============  =========================================================
+
 11. Drop analysis with the partitions' power
 ============================================
 
