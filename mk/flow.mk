@@ -31,6 +31,19 @@ FLOW_LIBRARY  := $(sort $(wildcard flow/lib/*.tcl))
 # stage's other settings, so that adding it changed no earlier stage.
 FLOW_ECO      := flow/eco/route_eco.tcl
 
+# Rounds of the ECO, and the slow-corner clock slew (ps) over which a clock
+# pin gets a buffer of its own (route_eco.tcl). Sign-off judges clock slew
+# at the typical corner, 60 ps. The two pins that missed it on wire delay
+# (120.2 and 99.1 ps at TT) read 125.1 and 105.4 ps at SS, and the top's
+# pool registers read 68 to 70 ps at SS and under 45 ps at TT, so 75 ps at
+# SS takes the first kind only. The settings count like files.
+FLOW_ECO_SETTINGS := ECO_ROUNDS=2 ECO_CLOCK_SLEW=75 ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L
+define flow_eco_settings
+	@mkdir -p $(@D)
+	@echo '$(FLOW_ECO_SETTINGS)' > $@.new
+	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
+endef
+
 # $(call flow_orfs,CONFIG,BUILD_DIR) runs ORFS on one block
 flow_orfs = $(MAKE) --no-print-directory -f $(FLOW_HOME)/Makefile \
   DESIGN_CONFIG=$(CURDIR)/$(1) NUM_CORES=$(FLOW_THREADS) \
@@ -69,7 +82,7 @@ BANK_PLACE_IN := $(BANK_CONFIG) flow/dht_bank/global_place_pre.tcl flow/dht_bank
 BANK_CLOCK_IN := $(BANK_CONFIG) flow/dht_bank/clock_pre.tcl flow/dht_bank/clock.tcl flow/dht_bank/route_pre.tcl \
                  constraints/dht_bank.func.sdc
 BANK_ROUTE_IN := $(BANK_CONFIG) $(wildcard flow/dht_bank/route*.tcl) constraints/dht_bank.func.sdc
-BANK_DRT_IN   := $(BANK_CONFIG) $(FLOW_ECO) flow/dht_bank/eco_legalize.tcl
+BANK_DRT_IN   := $(BANK_CONFIG) $(FLOW_ECO) flow/eco/extract.tcl flow/dht_bank/eco_legalize.tcl $(BANK_BUILD)/eco.settings
 BANK_VIEW_IN  := $(BANK_CONFIG) flow/dht_bank/abstract.tcl constraints/dht_bank.func.sdc
 BANK_CORNERS  := slow typ fast
 
@@ -105,7 +118,10 @@ $(BANK_BUILD)/cts.sum: flow-always
 $(BANK_BUILD)/route.sum: flow-always
 	$(call flow_sum,$(BANK_ROUTE_IN))
 
-$(BANK_BUILD)/drt.sum: flow-always
+$(BANK_BUILD)/eco.settings: flow-always
+	$(flow_eco_settings)
+
+$(BANK_BUILD)/drt.sum: $(BANK_BUILD)/eco.settings flow-always
 	$(call flow_sum,$(BANK_DRT_IN))
 
 # The stage that the views come from counts like a file
@@ -157,7 +173,7 @@ $(BANK_BUILD)/grt.done: $(BANK_BUILD)/route.sum $(BANK_BUILD)/cts.done
 # log must show that the ECO ran to its end, or found nothing to repair.
 $(BANK_BUILD)/route.done: $(BANK_BUILD)/drt.sum $(BANK_BUILD)/grt.done
 	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' POST_DETAIL_ROUTE_TCL=$(CURDIR)/$(FLOW_ECO) \
-	  ECO_PRE_LEGALIZE_TCL=$(CURDIR)/flow/dht_bank/eco_legalize.tcl do-5_2_route
+	  $(FLOW_ECO_SETTINGS) ECO_PRE_LEGALIZE_TCL=$(CURDIR)/flow/dht_bank/eco_legalize.tcl do-5_2_route
 	@grep -qE "FLW-0960.*ECO after|FLW-0963" $(BANK_BUILD)/logs/5_2_route.log
 	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
