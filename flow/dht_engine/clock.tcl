@@ -234,6 +234,130 @@ utl::info FLW 949 [format "Clock gate groups balanced with %d delay buffers, mea
   $count [tcl::mathfunc::min {*}[dict values $means]] [tcl::mathfunc::max {*}[dict values $means]]]
 
 # -----------------------------------------------------------------------------
+# Registers on trunk nets, and early leaves
+# -----------------------------------------------------------------------------
+# The tree builder hangs a few registers straight on a net that also drives
+# further clock buffers. In run engine_route_D, u_passthru/stage1[4] sat at
+# the end of such a wire with 99.1 ps of clock slew at TT against 60 ps.
+# Each such net's registers get one buffer of their own at their centre.
+proc clock_net_registers {net} {
+  set registers {}
+  set buffers 0
+  foreach iterm [$net getITerms] {
+    if {![$iterm isInputSignal]} continue
+    set master [[$iterm getInst] getMaster]
+    if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+      lappend registers $iterm
+    } elseif {[$master isBlock]} {
+      incr buffers
+    } elseif {[regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
+      # The tree builder's dummy loads (clkload*) drive nothing
+      set output [[$iterm getInst] getFirstOutput]
+      if {$output ne "NULL" && [$output getNet] ne "NULL" && [llength [[$output getNet] getITerms]] > 1} {
+        incr buffers
+      }
+    }
+  }
+  return [list $registers $buffers]
+}
+
+set trunk_nets [dict create]
+foreach pin [htree_register_pins] {
+  set net [[sta::sta_to_db_pin $pin] getNet]
+  dict set trunk_nets [$net getName] $net
+}
+set split 0
+dict for {name net} $trunk_nets {
+  lassign [clock_net_registers $net] registers buffers
+  if {$buffers == 0 || ![llength $registers]} continue
+  set x 0
+  set y 0
+  foreach iterm $registers {
+    lassign [[$iterm getInst] getLocation] ix iy
+    set x [expr {$x + $ix}]
+    set y [expr {$y + $iy}]
+  }
+  set x [expr {$x / [llength $registers]}]
+  set y [expr {$y / [llength $registers]}]
+  set buffer [odb::dbInst_create $block $delay_master htree_trunk_split$split]
+  set new_net [odb::dbNet_create $block htree_trunk_split${split}_clk]
+  $new_net setSigType CLOCK
+  [$buffer findITerm A] connect $net
+  [$buffer findITerm Y] connect $new_net
+  foreach iterm $registers {
+    $iterm disconnect
+    $iterm connect $new_net
+  }
+  $buffer setLocation $x $y
+  $buffer setPlacementStatus PLACED
+  utl::info FLW 950 "[llength $registers] registers on trunk net $name moved behind [$buffer getName]."
+  incr split
+}
+utl::info FLW 951 "Registers taken off $split trunk nets."
+estimate_parasitics -placement
+
+# Within the top, the registers of a few leaves arrived well ahead of the
+# rest: in run engine_route_D the pass-through stage 1 registers sat at
+# 401.9 ps against a partition register at 538.9 ps, and the skew across
+# both levels read 137.0 ps against 100. A leaf whose registers' mean lies
+# more than 20 ps below the top registers' mean as found gets delay buffers
+# ahead of its driver until it is within half a buffer of that line. The
+# top registers' latest leaves lay 29 ps above their mean at this step in
+# run engine_route_D, so the window holds the top's own spread near 50 ps.
+set leaf_window 20.0
+proc top_leaf_means {} {
+  sta::worst_slack_cmd max
+  set leaves [dict create]
+  foreach pin [htree_register_pins] {
+    set net [[sta::sta_to_db_pin $pin] getNet]
+    dict lappend leaves [$net getName] [clock_arrival $pin slow]
+  }
+  set means [dict create]
+  set total 0.0
+  set count 0
+  dict for {name times} $leaves {
+    dict set means $name [expr {[tcl::mathop::+ {*}$times] / [llength $times]}]
+    set total [expr {$total + [tcl::mathop::+ {*}$times]}]
+    incr count [llength $times]
+  }
+  return [list $means [expr {$total / $count}]]
+}
+
+lassign [top_leaf_means] leaf_means top_mean
+set floor [expr {$top_mean - $leaf_window}]
+set leaf_count 0
+set leaf_steps [dict create]
+set leaf_heads [dict create]
+for {set round 0} {$round < 6} {incr round} {
+  set early [dict filter $leaf_means script {name mean} {
+    expr {$floor - $mean > ([dict exists $leaf_steps $name] ? [dict get $leaf_steps $name] : 20.0) / 2}
+  }]
+  if {![dict size $early]} break
+  dict for {name mean} $early {
+    if {[dict exists $leaf_heads $name]} {
+      set head [dict get $leaf_heads $name]
+    } else {
+      set net [$block findNet $name]
+      set head [[[$net getFirstOutput] getInst] findITerm A]
+      if {$head eq "NULL"} {
+        set head [[[$net getFirstOutput] getInst] findITerm CLK]
+      }
+    }
+    dict set leaf_heads $name [insert_clock_delay $block $delay_master $head htree_leaf_delay$leaf_count]
+    incr leaf_count
+  }
+  estimate_parasitics -placement
+  set last $leaf_means
+  lassign [top_leaf_means] leaf_means top_mean
+  dict for {name mean} $early {
+    dict set leaf_steps $name [expr {max(1.0, [dict get $leaf_means $name] - [dict get $last $name])}]
+  }
+}
+set leaf_low [tcl::mathfunc::min {*}[dict values $leaf_means]]
+utl::info FLW 952 [format "Early leaves delayed with %d buffers; leaf means from %.1f ps, top mean %.1f ps." \
+  $leaf_count $leaf_low $top_mean]
+
+# -----------------------------------------------------------------------------
 # Level balance
 # -----------------------------------------------------------------------------
 # The top's registers must meet the partitions' registers at the slow
