@@ -168,3 +168,31 @@ clocks          ``u_ring_tx/ring_out_valid`` clock pin at 120.2 ps against
   route at either level.
 * The ECO ran one round. The slew pins and the setup miss after it were not
   repaired again.
+
+5. Run bank_route_H3: two rounds, extraction in its own process
+===============================================================
+
+H3 reran the detailed route stage of H2 from its kept global route, at
+commit 888d14b (``make bank-route``, 8 threads): the ECO extracts in a
+process of its own (commit 1b373f8), runs up to two rounds, and gives each
+clock pin over 75 ps of slew at SS a buffer of its own, halfway along its
+wire. The stage took 1 hour 57 minutes. The first route repeated H2's
+counts round for round and reached 0 violations in round 13.
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO before: setup WNS -69.3 ps, TNS -2971.9 ps, hold WNS -1.2 ps, slew violators 21, capacitance violators 0
+   [INFO FLW-0973] ECO: u_ring_tx/ring_out_valid$_SDFF_PP0_/CLK at 125.1 ps of clock slew gets eco_clkbuf_0 from clkbuf_3_1_0_clk_regs
+   [INFO FLW-0961] ECO round 1: 85 cells added or resized.
+   [INFO FLW-0962] ECO round 1: 177 nets touched, wires of 136 removed.
+   [INFO FLW-0960] ECO after round 1: setup WNS -14.0 ps, TNS -41.3 ps, hold WNS 6.2 ps, slew violators 22, capacitance violators 1
+   [INFO FLW-0961] ECO round 2: 22 cells added or resized.
+   [INFO FLW-0962] ECO round 2: 44 nets touched, wires of 43 removed.
+   [INFO FLW-0960] ECO after: setup WNS 4.6 ps, TNS 0.0 ps, hold WNS 6.2 ps, slew violators 5, capacitance violators 1
+
+The second route took 8 rounds to 0 violations (4,721 in round 0), the
+third 5 (929 in round 0). Round 1 again left about as many slew pins as it
+found: its repair counted 21 nets and buffered 20 of them on the extracted
+wires, and the routed buffers' new wires broke the limit again. Round 2
+counted 12 nets and left 5 pins. Both figures are the flow's own, with the
+SPEF of the script's extraction read for each corner.

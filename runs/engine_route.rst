@@ -525,3 +525,41 @@ straps, so the real improvement is smaller, and wider M5 supply pins in the
 partition (0.312 um modelled: 0.85% on a similar grid) would add margin
 that does not depend on the model. Neither change is in the flow yet. The
 full study is not committed; its grid script is summarised here.
+
+12. A uniform grid for the top
+==============================
+
+The grid of section 11 gains only because the analysis feeds each
+partition at the middle of its M5 pins. A uniform grid was sought instead,
+with the same method: sign-off's own drop scripts of run engine_route_D
+(``build/signoff/dht_engine/ir``), D's routed database with its grid
+removed and rebuilt in memory for each candidate by pdngen, the floorplan's
+M6 and M7 clock lanes held as obstructions, each partition at 25.44 mW,
+and the new M9 pins as the sources. Rebuilt with D's own grid, the method
+read 3.29% VSS where sign-off read 3.296%. Each candidate took about two
+minutes on one thread.
+
+========  ========  ========  ========  ==========  ==========
+M6        M7        M8        M9        VSS drop    VDD drop
+========  ========  ========  ========  ==========  ==========
+10.8      21.6      21.6      21.6      3.29%       3.18%
+5.4       21.6      10.8      5.4       1.80%       not run
+10.8      10.8      10.8      5.4       2.18%       not run
+5.4       10.8      10.8      5.4       1.31%       not run
+5.4       10.8      7.2       5.4       1.22%       not run
+5.4 (*)   10.8      7.2       5.4       1.17%       not run
+5.4       7.2       7.2       5.4       1.04%       0.98%
+5.4       10.8      5.4       5.4       1.11%       not run
+5.4       5.4       7.2       5.4       0.96%       not run
+========  ========  ========  ========  ==========  ==========
+
+Pitches are in um. Straps are 0.288 um on M6 ((*) 0.416 um), 0.544 um on
+M7 and 1.6 um on M8 and M9, in VDD and VSS pairs. The grid with M6 at
+5.4 um, M7 and M8 at 7.2 um and M9 at 5.4 um went into ``power.tcl``
+(commit 61e7db8): an M6 strap then lies within 2.7 um of any point of a
+partition pin, wherever the analysis feeds it. M7 at 5.4 um read 0.96%
+but takes a fifth of M7's tracks; at 7.2 um the power pairs take 17% of
+them, where run D's global route used 4.6% of M7 for signals and 13.0% of
+M6. The sign-off DRC deck was not run on the candidates; run E's sign-off
+is the first to judge this grid. Its floorplan stage reported six M5 to M6
+vias not inserted (PDN-0110, VDD, y = 294.27 um, x = 158 to 185 um).
