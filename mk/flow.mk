@@ -38,18 +38,6 @@ FLOW_ECO      := flow/eco/route_eco.tcl
 # pool registers read 68 to 70 ps at SS and under 45 ps at TT, so 75 ps at
 # SS takes the first kind only. The settings count like files.
 FLOW_ECO_SETTINGS := ECO_ROUNDS=2 ECO_CLOCK_SLEW=75 ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L
-# A last ECO round as a stage of its own after the route stage
-# (flow/eco/post_route_eco.tcl), with wider margins than config.mk's ECO_*
-# values, which these override: the route stage's second round left a few
-# repaired slew and capacitance pins just over the limit once routed.
-FLOW_LATE_ECO_SETTINGS := ECO_ROUNDS=1 ECO_CLOCK_SLEW=75 ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L \
-  ECO_SLEW_MARGIN=20 ECO_CAP_MARGIN=20 ECO_SETUP_MARGIN=10 ECO_HOLD_MARGIN=5
-define flow_late_eco_settings
-	@mkdir -p $(@D)
-	@echo '$(FLOW_LATE_ECO_SETTINGS)' > $@.new
-	@if cmp -s $@.new $@; then rm $@.new; else mv $@.new $@; fi
-endef
-
 define flow_eco_settings
 	@mkdir -p $(@D)
 	@echo '$(FLOW_ECO_SETTINGS)' > $@.new
@@ -95,8 +83,6 @@ BANK_CLOCK_IN := $(BANK_CONFIG) flow/dht_bank/clock_pre.tcl flow/dht_bank/clock.
                  constraints/dht_bank.func.sdc
 BANK_ROUTE_IN := $(BANK_CONFIG) $(wildcard flow/dht_bank/route*.tcl) constraints/dht_bank.func.sdc
 BANK_DRT_IN   := $(BANK_CONFIG) $(FLOW_ECO) flow/eco/extract.tcl flow/dht_bank/eco_legalize.tcl $(BANK_BUILD)/eco.settings
-BANK_LATE_ECO_IN := $(BANK_CONFIG) $(FLOW_ECO) flow/eco/extract.tcl flow/eco/post_route_eco.tcl \
-                    flow/dht_bank/eco_legalize.tcl $(BANK_BUILD)/late_eco.settings
 BANK_VIEW_IN  := $(BANK_CONFIG) flow/dht_bank/abstract.tcl constraints/dht_bank.func.sdc
 BANK_CORNERS  := slow typ fast
 
@@ -104,7 +90,7 @@ BANK_CORNERS  := slow typ fast
 # from the placed one (BANK_ABSTRACT_STAGE=place ABSTRACT_SOURCE=3_place).
 BANK_ABSTRACT_STAGE ?= final
 
-.PHONY: bank-synth bank-floorplan bank-gp bank-place bank-cts bank-grt bank-route bank-late-eco bank-final bank-abstract bank-ci
+.PHONY: bank-synth bank-floorplan bank-gp bank-place bank-cts bank-grt bank-route bank-final bank-abstract bank-ci
 
 bank-synth:     $(BANK_BUILD)/synth.done
 bank-floorplan: $(BANK_BUILD)/floorplan.done
@@ -113,7 +99,6 @@ bank-place:     $(BANK_BUILD)/place.done
 bank-cts:       $(BANK_BUILD)/cts.done
 bank-grt:       $(BANK_BUILD)/grt.done
 bank-route:     $(BANK_BUILD)/route.done
-bank-late-eco:  $(BANK_BUILD)/late_eco.done
 bank-final:     $(BANK_BUILD)/final.done
 bank-abstract:  $(foreach corner,$(BANK_CORNERS),$(BANK_BUILD)/abstract_$(corner).done)
 
@@ -135,12 +120,6 @@ $(BANK_BUILD)/route.sum: flow-always
 
 $(BANK_BUILD)/eco.settings: flow-always
 	$(flow_eco_settings)
-
-$(BANK_BUILD)/late_eco.settings: flow-always
-	$(flow_late_eco_settings)
-
-$(BANK_BUILD)/late_eco.sum: $(BANK_BUILD)/late_eco.settings flow-always
-	$(call flow_sum,$(BANK_LATE_ECO_IN))
 
 $(BANK_BUILD)/drt.sum: $(BANK_BUILD)/eco.settings flow-always
 	$(call flow_sum,$(BANK_DRT_IN))
@@ -199,15 +178,7 @@ $(BANK_BUILD)/route.done: $(BANK_BUILD)/drt.sum $(BANK_BUILD)/grt.done
 	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@
 
-# The last ECO round reads 5_3_fillcell.odb and writes 5_route.odb
-$(BANK_BUILD)/late_eco.done: $(BANK_BUILD)/late_eco.sum $(BANK_BUILD)/route.done
-	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' $(FLOW_LATE_ECO_SETTINGS) \
-	  ECO_PRE_LEGALIZE_TCL=$(CURDIR)/flow/dht_bank/eco_legalize.tcl \
-	  RUN_SCRIPT=$(CURDIR)/flow/eco/post_route_eco.tcl RUN_LOG_NAME_STEM=5_4_late_eco run
-	@grep -qE "FLW-0960.*ECO after|FLW-0963" $(BANK_BUILD)/logs/5_4_late_eco.log
-	touch $@
-
-$(BANK_BUILD)/final.done: $(BANK_BUILD)/late_eco.done
+$(BANK_BUILD)/final.done: $(BANK_BUILD)/route.done
 	$(BANK_ORFS) DONT_USE_CELLS='$(FLOW_DONT_USE_LATE)' do-finish
 	$(BANK_ORFS) do-gds
 	touch $@

@@ -196,3 +196,28 @@ found: its repair counted 21 nets and buffered 20 of them on the extracted
 wires, and the routed buffers' new wires broke the limit again. Round 2
 counted 12 nets and left 5 pins. Both figures are the flow's own, with the
 SPEF of the script's extraction read for each corner.
+
+6. A last ECO round in a new session: set aside
+===============================================
+
+Commit af2879b added a stage after the route stage that read the filled
+route (``5_3_fillcell.odb``) in a new session, removed the fillers, ran one
+round of ``route_eco.tcl`` with wider margins (slew and capacitance 20%,
+setup 10 ps, hold 5 ps), refilled and wrote ``5_route.odb``. On H3 it
+repaired 59 nets with 58 buffers, resized 20 cells and touched 173 nets;
+the route reached 0 violations again in about 35 minutes. Its own
+extraction then read:
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO before: setup WNS 4.6 ps, TNS 0.0 ps, hold WNS 6.2 ps, slew violators 5, capacitance violators 1
+   [INFO FLW-0960] ECO after: setup WNS -41.2 ps, TNS -47.3 ps, hold WNS 5.7 ps, slew violators 82, capacitance violators 20
+
+The round made every figure worse. The cause was not traced: either the
+router in a new session moved wires of nets that the ECO had not touched,
+or the 58 new buffers' wires came out longer than the repair's estimate.
+The stage was taken out again (the commit after af2879b), ``5_route.odb``
+was restored from H3's ``5_3_fillcell.odb``, and the final stage and the
+views were made again with ``make bank-final bank-abstract``. The final
+database is the same file (SHA-256 of ``6_final.odb``) as the one that
+the first sign-off of H3 read.
