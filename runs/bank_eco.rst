@@ -221,3 +221,33 @@ was restored from H3's ``5_3_fillcell.odb``, and the final stage and the
 views were made again with ``make bank-final bank-abstract``. The final
 database is the same file (SHA-256 of ``6_final.odb``) as the one that
 the first sign-off of H3 read.
+
+7. Sign-off of run bank_route_H3
+================================
+
+``signoff run signoff/dht_bank.toml -j 6 --record`` at commit ca6d733, on
+the final stage made from H3's route stage (the same ``6_final.odb`` that a
+first sign-off of H3 had read at 18:17 with the same result), gave SIGNOFF
+FAIL with 24 passed.
+
+==============  =========================================================
+Check           Result
+==============  =========================================================
+routing         0 violations, no open or short
+drc             0 errors in the 40 of 196 windows that the deck ran on
+lvs             clean
+ir              0.212%
+clocks          pass: clock slew 42.5 ps at TT (``ring_out_valid`` now has
+                a buffer of its own); the pending row was removed
+slack           setup -5.1 ps at SS (8 endpoints, ``req0_data[46]`` into
+                ``u_ingress/first_data[46]``); hold +6.2 ps at FF
+electrical      5 pins over the slew limit at SS (worst 513.6 ps at
+                ``u_claim/_5574_/C2``), one at TT; the ECO's own buffer
+                ``u_claim/wire8552`` drives 25.0 fF against 23.04 fF
+==============  =========================================================
+
+The flow's last extraction read setup +4.6 ps where sign-off reads
+-5.1 ps: sign-off times the input paths from the port budgets at the mean
+clock arrival, and the flow's SDC read in the route stage does not give
+the same arrival for ``req0_data``. This was not traced further. The
+partition's power is 25.45 mW and its clock latency 308.6 ps at SS.

@@ -38,3 +38,7 @@ engine_route_D,fcae006,dht_engine,global route,6.4,0,10.2,0,,,views of bank_rout
 engine_route_D_drt,0c97780,dht_engine,detailed route,24.6,0,-2.7,,0,86259.5,0 violations in round 8 (98 min); stage ECO stopped for the patch problem; final stage by hand from the route before the ECO
 engine_signoff_D,2124a00,dht_engine,sign-off,,,-1.3,,,,see runs/engine_route.rst section 10; LVS clean; macros pass; IR 3.296% VSS with the partitions counted; 38 slew pins at SS
 flat_timing_D,1b373f8,both,flat timing,-525.6,,1.5,,,,make own-checks; pool response paths -327.7 to -525.6 ps; inside each partition -69.3 ps; tap spread 1.2 ps; insertion 538.9 ps; skew 137.0 ps
+bank_route_H3,888d14b,dht_bank,detailed route,4.6,0,6.2,,0,,route stage from H2's global route with two ECO rounds and the clock pin buffer (flow's own extraction); 1 h 57 min; 5 slew and 1 capacitance violators
+bank_late_eco_H3,af2879b,dht_bank,ECO in a new session,-41.2,-47.3,5.7,,0,,third ECO round in a new session made setup slew and capacitance worse (82 slew and 20 capacitance violators); taken out
+bank_signoff_H3,ca6d733,dht_bank,sign-off,-5.1,,6.2,,0,,signoff run FAIL (24 passed); clocks now pass (42.5 ps); routing DRC LVS clean; IR 0.212%; 5 slew and 1 capacitance pins
+engine_route_E,b4725fd,dht_engine,global route,1.1,0,6.1,0,,,views of bank_route_H2 final stage; uniform grid (M6 5.4 um M7 M8 7.2 um M9 5.4 um); trunk split; skew across levels 92.2 ps at CTS (placement parasitics)

@@ -86,6 +86,19 @@ proc eco_inst_key {inst} {
 # slew at the slow corner is over ECO_CLOCK_SLEW (ps) gets a buffer of its
 # own, placed halfway between the net's driver and the pin, so that each
 # half of the wire is a quarter of the RC of the whole.
+# Register clock pins. Macro clock pins are left out: sign-off judges clock
+# slew at registers, and the SRAMs' clock pins were placed on the tree for
+# their arrival (flow/lib/clock.tcl).
+proc eco_register_clock_pins {} {
+  set db [ord::get_db]
+  set pins {}
+  foreach pin [sta::all_registers -clock_pins] {
+    if {[[$db findMaster [[[$pin instance] cell] name]] isBlock]} continue
+    lappend pins $pin
+  }
+  return $pins
+}
+
 proc eco_clock_pins {} {
   set block [ord::get_db_block]
   set master [[ord::get_db] findMaster $::env(ECO_CLOCK_BUFFER)]
@@ -94,18 +107,21 @@ proc eco_clock_pins {} {
   }
   set limit [expr {$::env(ECO_CLOCK_SLEW) * 1e-12}]
   set found {}
-  foreach pin [sta::all_registers -clock_pins] {
+  foreach pin [eco_register_clock_pins] {
     set vertex [lindex [$pin vertices] 0]
     set slew [expr {max([$vertex slew rise max], [$vertex slew fall max])}]
     if {$slew > $limit} {
-      lappend found [list [sta::get_full_name $pin] $slew]
+      lappend found [list $pin $slew]
     }
   }
   set added 0
   foreach entry $found {
-    lassign $entry name slew
-    set iterm [$block findITerm $name]
-    if {$iterm eq "NULL"} {
+    lassign $entry pin slew
+    set name [sta::get_full_name $pin]
+    # The database escapes the brackets of a name that STA gives plain:
+    # run engine_route_E stopped here on u_pool/g_sram[1].u_sram/u_ram/clk.
+    set iterm [sta::sta_to_db_pin $pin]
+    if {$iterm eq "NULL" || $iterm eq ""} {
       utl::error FLW 971 "ECO: clock pin $name not found in the database."
     }
     set net [$iterm getNet]
@@ -272,7 +288,7 @@ report_checks -path_delay min -group_path_count 5 -format end > $eco_reports/eco
 proc eco_clock_pins_over {} {
   set limit [expr {$::env(ECO_CLOCK_SLEW) * 1e-12}]
   set count 0
-  foreach pin [sta::all_registers -clock_pins] {
+  foreach pin [eco_register_clock_pins] {
     set vertex [lindex [$pin vertices] 0]
     if {max([$vertex slew rise max], [$vertex slew fall max]) > $limit} {
       incr count
