@@ -368,6 +368,14 @@ to the center. A script places the H-tree buffers at computed symmetric
 points, on M6 along the horizontal arm and on M7 to one tap at each
 partition's clock pin. The top's own registers and the pool SRAMs hang on a
 separate tree from the trunk, balanced to the partitions' register latency.
+The tree builder hangs a few registers straight on a trunk net; in the
+routed run engine_route_D three of them were the earliest registers of the
+design (377.6 to 403.4 ps against a top mean of 430.5 ps at SS) and one had
+99.1 ps of clock slew at TT. After the clock gate balance, the registers of
+each trunk net get one buffer of their own, and a leaf more than 20 ps
+below the top's mean is delayed. The balance uses the routed partition's
+views: those of its global route gave a partition latency 25 ps short
+(266.2 against 291.0 ps at SS), which left the top early.
 The targets are listed below.
 
 ===================================  ======  ==========================================
@@ -400,11 +408,16 @@ bank_route_H). So the detailed route stage of both levels ends with an ECO
 (``flow/eco/route_eco.tcl``). It extracts the routed wires, repairs slew,
 capacitance, setup and hold on them, legalizes only the cells that repair
 touched, removes the wires of the nets whose terminals or cells changed,
-and routes again. The ECO runs in the stage's own session. There the
-router keeps its view of the routed design and leaves untouched nets alone
-in its first rounds. Two trials in a new session on the written database
-counted 1.28 million and 674,173 violations over the kept wires, and a
-full new route of the partition took about 100 minutes.
+and routes again, for up to two rounds. A register clock pin over 75 ps
+of slew at SS gets a buffer of its own halfway along its wire. The ECO
+runs in the stage's own session. There the router keeps its view of the
+routed design and leaves untouched nets alone in its first rounds. The
+extraction runs in a process of its own, because ``extract_parasitics``
+drops the router's patches from the database it runs in. On the
+partition's run bank_route_H3 the two rounds took setup from -69.3 to
++4.6 ps and slew violators from 21 to 5 in the flow's own figures. A
+third round in a new session made every figure worse and was taken out
+(``runs/bank_eco.rst`` section 6).
 
 Ring links and partition-to-top paths run between different taps and are
 hold-critical under 5% OCV. Hold buffers sit at the receiving end. Port
@@ -445,8 +458,16 @@ emptied by a partition run in progress, the partitions counted 0 W, and
 the VSS drop read 1.524%. A drop analysis of the same layout with each
 partition at 25.37 mW read 5.24%, with the worst points over the
 partitions. The M8 and M9 mesh pitch went from 43.2 to 21.6 um (3.30% in
-the same analysis), and the grid from M9 down to the partition pins is
-still open.
+the same analysis, 3.296% at sign-off of run engine_route_D). The
+partitions' 0.12 um M5 supply pins, which carry their current to the
+nearest top M6 strap, dominated that drop. The top grid is now uniform:
+M6 at 5.4 um, so that a strap lies within 2.7 um of any point of a pin,
+M7 and M8 at 7.2 um and M9 at 5.4 um. Rebuilt on run D's layout with
+sign-off's own drop scripts it read 1.04% VSS and 0.98% VDD
+(``runs/engine_route.rst`` section 12). A grid that put wide straps on
+the partition rows' centre lines read 0.98%, but only because the
+analysis feeds each partition at the middle of its pins, so it was not
+taken.
 
 The partition's abstract closes M1 to M5 and the implant layers over its
 whole outline. The top places the partition's own tap cell

@@ -563,3 +563,62 @@ them, where run D's global route used 4.6% of M7 for signals and 13.0% of
 M6. The sign-off DRC deck was not run on the candidates; run E's sign-off
 is the first to judge this grid. Its floorplan stage reported six M5 to M6
 vias not inserted (PDN-0110, VDD, y = 294.27 um, x = 158 to 185 um).
+
+13. Run engine_route_E
+======================
+
+Run E rebuilt the top from synthesis at commit b4725fd on the views of the
+partition's final stage of run bank_route_H2 (``build/bank_views_H2_final``;
+the same LEF, and a clock latency of 248.5 to 333.5 ps at SS against 230.0
+to 302.4 ps in the global route views that run D used). It carries these
+changes against run D:
+
+* the uniform grid of section 12 (M6 at 5.4 um, M7 and M8 at 7.2 um, M9
+  at 5.4 um). The floorplan reported six M5 to M6 vias not inserted
+  (PDN-0110, VDD, y = 294.27 um);
+* after the clock gate balance, the registers of each trunk net get one
+  buffer of their own, and early leaves are delayed (none was);
+* the route stage's ECO in two rounds, extracting in a process of its own.
+
+The tree stage moved the registers of four nets: two trunk nets of the
+register tree with one register each, and the two leaves that also carry a
+pool SRAM clock pin (8 and 5 registers). The last two are not trunk nets:
+the SRAM counted as a further clock load, which the script should not
+have done. The level balance put one buffer ahead of the top branch (38.0
+to 3.0 ps apart). The stage's own figures at SS, on placement parasitics:
+top registers 475.1 to 546.2 ps, skew across both levels 92.2 ps.
+
+The global route took about 45 minutes without overflow; its repair found
+443 slew violations, and it ended at setup WNS +1.1 ps and hold WNS
++6.1 ps. The first detailed route reached 0 violations in round 4 (14,889,
+2,387, 2,000, 157, 14, 0) after about two hours, on a machine shared with
+the partition's runs. The ECO's extraction then read setup WNS +8.3 ps,
+hold WNS +3.0 ps and 54 slew violators, and the stage stopped at FLW-0971:
+the database escapes the brackets of ``u_pool/g_sram[1].u_sram/u_ram/clk``,
+which STA gives plain. Commit 1c8507e takes the pin through STA and leaves
+macro clock pins out; a dry run of that version on E's route got past that
+point and buffered no clock pin. The final stage was made by hand from the
+route as written before the ECO (``5_2_drt.odb``), with the flow's own
+commands and the partition GDS of bank_route_H3 (run script
+``engine_E_final.sh``, from run D's with the views changed). Its final
+report read a skew across both levels of 95.8 ps at SS.
+
+Sign-off of run E (``signoff run signoff/dht_engine.toml -j 8 --record``,
+commit ca6d733 checked out with 1c8507e's ECO fix uncommitted, 53 minutes,
+after the partition's run H3 had finished) gave SIGNOFF FAIL with 24
+passed. The failures of ir, slack and clocks are only their pending rows,
+which had nothing left to cover and were removed.
+
+==============  =========================================================
+Check           Result
+==============  =========================================================
+slack           setup +16.0 ps, hold +3.0 ps (run D: hold -1.3 ps)
+ir              VSS 1.040%, VDD 0.985% against 1.5% (run D: 3.296%)
+clocks          clock slew 29.6 ps (run D: 99.1 ps at
+                ``u_passthru/stage1[4]``)
+drc             0 errors in the 231 of 1,155 windows that the deck ran on
+lvs, routing    clean
+electrical      54 pins over the slew limit at SS, worst 382 ps at
+                ``place7861/Y``; the ECO that repairs them did not run
+levels          the partition's own run (H3) fails
+==============  =========================================================

@@ -276,3 +276,41 @@ by up to 303.6 ps on the pool response paths (runs/engine_route.rst,
 section 8). The hold buffer count rests on names and cell types, so a
 buffer that repair adds under another name with another cell is not
 counted.
+
+9. Run engine_route_E with bank_route_H3
+========================================
+
+``make own-checks`` at commit 1c8507e, on the sign-off outputs of both
+runs: flat timing fails, clock targets and cell shares pass.
+
+=========  ==========  ======================================================
+Session    Worst       Class and path
+=========  ==========  ======================================================
+func SS    -405.9 ps   from the top into ``u_bank3``:
+                       ``u_pool/g_sram[0].read_data[79]`` to
+                       ``u_pool_port/pool_data[79]`` (the other partitions
+                       -339.5 to -388.2 ps)
+func SS    -40.3 ps    ``scan_in[4]`` into a partition scan input
+func SS    +5.0 ps     inside each partition
+func FF    +0.3 ps     worst hold of every class
+shift SS   +25.3 ps    worst slack
+shift FF   +8.7 ps     worst slack
+=========  ==========  ======================================================
+
+Clock targets: tap spread 2.5 ps, insertion 548.9 ps (a pool register),
+skew 96.4 ps from ``u_bank1/u_ring_rx/input_valid`` at 452.5 ps. Cell
+shares: hold buffers 7.30% of the partition's cell area, 4.37% of the top's
+and 6.70% of the whole; SLVT cells 0.54%, 0.00% and 0.44%.
+
+The worst pool response path of run D (``u_pool/g_sram[0].read_data[85]``
+into ``u_bank3/u_pool_port/pool_data[85]``, -525.6 ps) was reported in
+full in a session of its own. The read data register drives an INVx6
+whose net runs to all four partitions (112.7 fF); the first cell inside
+the partition, a hold buffer (HB4xp67), arrives 1,207 ps after that
+inverter's output, and two more hold buffers and an input buffer follow
+before the capture register. The top's sign-off times the same pin
+through the partition's Liberty view and met setup. Two causes are open:
+the top's repair has not split that net, and the partition's minimum
+input budget (-60 ps at its mean arrival, against capture registers
+behind a clock gate) buys three hold buffers in series at these inputs.
+Run E's path has the same shape; it was not reported in full.

@@ -11,47 +11,47 @@ register stages. The block is built in ASAP7 for 800 MHz at the slow corner
 
 ![Routed top level](doc/images/dht_engine_routed.png)
 
-The picture shows the routed top level of run `engine_route_D` (final
-stage at commit 1b373f8), drawn from its final database by
-`scripts/layout_png.py`: the four partitions in a 2x2 array around the
+The picture shows the routed top level of run `engine_route_E` (final
+stage made from its route at commit 1c8507e), drawn from its final database
+by `scripts/layout_png.py`: the four partitions in a 2x2 array around the
 central cross, the two pool SRAMs in the vertical arm, and the top's own
 cells coloured by unit. Ingress and hash sit at the west end of the
 horizontal arm, the pool logic beside the pool SRAMs, and the bus
 registers at the north and south ends of the vertical arm. The routed
-partition of run `bank_route_H2` is drawn in
+partition of run `bank_route_H3` is drawn in
 `doc/images/dht_bank_routed.png`.
 
 ## Status
 
 The design is **not signed off**, and the RTL is **not frozen**. Both
 levels are routed to GDS and each has a full `signoff run` on record; both
-fail. The figures below come from the partition's run `bank_route_H2` and
-the top's run `engine_route_D`, whose records are `runs/bank_eco.rst` and
-`runs/engine_route.rst` section 10.
+fail, each on a few pins. The figures below come from the partition's run
+`bank_route_H3` and the top's run `engine_route_E`, whose records are
+`runs/bank_eco.rst` sections 5 to 7 and `runs/engine_route.rst` sections
+12 and 13.
 
-* Partition (`bank_route_H2`): the pin strip of commit 420d624 let the
-  detailed route reach 0 violations in round 13 (run H stopped at 54).
-  Sign-off passes routing, DRC (in the 40 of 196 windows that it draws),
-  LVS, IR drop (0.217%), hold and 21 other checks. Open: setup -69.3 ps at
-  SS (212 endpoints), 21 slew pins at SS, and one clock pin at 120.2 ps
-  slew at TT.
-* ECO in the detailed route stage (`flow/eco/route_eco.tcl`): on H2 it
-  repaired setup from -69.3 to -8.6 ps and its second route took 36
-  minutes to 0 violations. It extracted in the routing session, which drops
-  the router's patches, so its database broke minimum-area and enclosure
-  rules at sign-off and was set aside. Commit 1b373f8 extracts in a process
-  of its own; that version has only had a dry run. Both levels' final
-  stages were made by hand from the route before the ECO.
-* Top (`engine_route_D`, on the views of H2's global route, which now share
-  the routed partition's LEF): the partition LEF matches, hold misses by
-  1.3 ps at FF (2 endpoints at `hif_tx_in`), setup is met, 38 slew pins at
-  SS (433 in run C), and one clock pin at 99.1 ps slew at TT. Sign-off
-  (SIGNOFF FAIL, 21 passed) finds routing, LVS and DRC clean (0 errors in
-  the 231 of 1,155 windows that the deck ran on).
-* IR drop at the top: run C's sign-off counted the partitions at 0 W,
-  because the partition's own report was being rewritten. Counted, the
-  VSS drop of C's layout is 5.24% against 1.5%. A grid study on C's layout
-  is in `runs/engine_route.rst` section 11; its grid is not in the flow yet.
+* Partition (`bank_route_H3`): the route stage's ECO now extracts in a
+  process of its own and runs two rounds; it took setup from -69.3 ps to
+  +4.6 ps in the flow and gave the ring transmitter's clock pin a buffer
+  of its own. Sign-off (SIGNOFF FAIL, 24 passed) passes routing, DRC (in
+  the 40 of 196 windows that it draws), LVS, IR drop (0.212%), hold
+  (+6.2 ps) and clock slew (42.5 ps). Open: setup -5.1 ps at SS on 8 input
+  paths, 5 slew pins at SS and one capacitance pin. A third ECO round in a
+  new session made all three worse and was taken out.
+* Top (`engine_route_E`, on the views of H2's final stage): a uniform grid
+  (M6 at 5.4 um, M7 and M8 at 7.2 um, M9 at 5.4 um) and registers taken
+  off trunk nets of the clock tree. Sign-off: setup and hold met, IR drop
+  within its share, clock slew within its limit, LVS and routing clean.
+  Open: 54 slew pins at SS, because the route stage's ECO stopped on a
+  pin name (fixed in commit 1c8507e, not yet run), and levels (the
+  partition's own run fails).
+* Own checks on E with H3: the skew across both levels is 96.4 ps against
+  100 ps (137.0 ps in run D), and cell shares pass. Flat timing still
+  fails: the pool response paths from the top's read data registers into
+  each partition miss setup by 339.5 to 405.9 ps at SS, and `scan_in[4]`
+  by 40.3 ps. The worst of these paths runs from an INVx6 over a long wire
+  with a slew that the top's repair has not yet mended, through three hold
+  buffers at the partition's input (`runs/own_checks.rst`).
 
 The targets against the measured results are listed below. The testbench,
 coverage and mutant figures come from commit 3666b69 (the partition's
