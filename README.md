@@ -68,22 +68,22 @@ table. The RTL has not changed since commit 3666b69.
 | Testbench runs | all pass | 12 of 12, and 3 of 3 of the partition testbench | same |
 | Line and branch coverage | 90% | lines 100%, branches 99.5% (top) and 99.1% (partition) | `--only coverage` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19, partition 30 / 20 (with its own partition testbench) | `--only mutants` |
-| Partition cells (3 entries) | about 22,000 (ceiling 44,000) | 31,471 instances with taps, after routing (bank_route_H2) | `make bank-final` |
+| Partition cells (3 entries) | about 22,000 (ceiling 44,000) | 31,471 instances with taps, after routing (bank_route_H2; H3's ECO adds about 100 cells, not counted) | `make bank-final` |
 | Partition utilization | 54% | 53.6% (bank_route_H2) | `make own-checks` |
 | Top instances | about 16,000 cells of its own (ceiling 32,000) | 32,176 instances with taps after routing (engine_route_D) | `make engine-final` |
-| Partition setup, SS | met | -69.3 ps, 212 endpoints (bank_route_H2 sign-off, route before the ECO) | `signoff run signoff/dht_bank.toml` |
-| Partition hold, FF | met | +1.5 ps (same) | same |
+| Partition setup, SS | met | -5.1 ps, 8 input endpoints (bank_route_H3 sign-off) | `signoff run signoff/dht_bank.toml` |
+| Partition hold, FF | met | +6.2 ps (same) | same |
 | Partition routing, DRC and LVS | clean | 0 route violations, 0 DRC errors in 40 of 196 windows, LVS clean (same) | same |
-| Partition slew and clock slew | within limits | 21 pins over at SS; one clock pin at 120.2 ps at TT (same) | same |
-| Partition IR drop | 0.5% share of 2% | 0.217% (same) | same |
+| Partition slew, capacitance, clock slew | within limits | 5 slew pins over at SS, 1 capacitance pin; clock slew 42.5 ps, within 60 ps (same) | same |
+| Partition IR drop | 0.5% share of 2% | 0.212% (same) | same |
 | Partition gate-level simulation, equivalence | pass | pass (same) | same |
-| Top setup and hold, sign-off | met | setup met, hold -1.3 ps at FF, 2 endpoints (engine_route_D sign-off) | `signoff run signoff/dht_engine.toml` |
-| Top DRC, LVS, IR drop | clean, 1.5% share | DRC 0 errors in 231 of 1,155 windows; LVS clean; VSS 3.296%, VDD 3.181% (same) | same |
-| Top slew and clock slew | within limits | 38 pins over at SS; one clock pin at 99.1 ps at TT (same) | same |
-| Flat timing, both levels, SS and FF, both modes | met | fails: pool response paths -327.7 to -525.6 ps, inside each partition -69.3 ps, scan input -36.5 ps; hold met (engine_route_D with bank_route_H2) | `make own-checks` |
-| Hold buffers | under 8% of cell area | partition 7.26%, top 3.74%, whole 6.54% (same) | `make own-checks` |
-| SLVT cells | at most 25% | partition 0.36%, top 0.00%, whole 0.29% (same) | `make own-checks` |
-| Tap spread, insertion, skew (SS) | 20 ps, 595 ps, 100 ps | 1.2, 538.9, 137.0 ps on the routed top (same) | `make own-checks` |
+| Top setup and hold, sign-off | met | setup +16.0 ps, hold +3.0 ps (engine_route_E sign-off) | `signoff run signoff/dht_engine.toml` |
+| Top DRC, LVS, IR drop | clean, 1.5% share | DRC 0 errors in 231 of 1,155 windows; LVS clean; VSS 1.040%, VDD 0.985% (same) | same |
+| Top slew and clock slew | within limits | 54 pins over at SS; clock slew 29.6 ps, within 60 ps (same) | same |
+| Flat timing, both levels, SS and FF, both modes | met | fails: pool response paths -339.5 to -405.9 ps, scan input -40.3 ps; inside each partition +5.0 ps; hold met (engine_route_E with bank_route_H3) | `make own-checks` |
+| Hold buffers | under 8% of cell area | partition 7.30%, top 4.37%, whole 6.70% (same) | `make own-checks` |
+| SLVT cells | at most 25% | partition 0.54%, top 0.00%, whole 0.44% (same) | `make own-checks` |
+| Tap spread, insertion, skew (SS) | 20 ps, 595 ps, 100 ps | 2.5, 548.9, 96.4 ps on the routed top (same) | `make own-checks` |
 | Plain channels | at most 12 um | 5.1 to 5.2 um (same) | `make own-checks` |
 | Protocol models | no error | no error, 3 runs | `make model` |
 | Four-state reset, Icarus | no unknown control output | none, top and partition | `make four-state` |
@@ -91,17 +91,24 @@ table. The RTL has not changed since commit 3666b69.
 
 Open items, each in `signoff/pending` with its figure:
 
-* The stage ECO with extraction in its own process (commit 1b373f8) has to
-  run at both levels; it repaired the partition's setup to -8.6 ps before
-  its database was set aside. Setup, slew and the flat pool response paths
-  wait on it.
-* The top's power grid: 3.3% drop against 1.5%, with the partitions'
-  supply pins dominating. A grid study (`runs/engine_route.rst` section 11)
-  and wider partition M5 pins are the next steps.
-* Clock skew across the levels, 137.0 ps against 100 ps: the pass-through
-  bus's first stage is clocked early.
-* One clock pin at each level over the clock slew limit at TT, and the
-  hold miss of 1.3 ps at `hif_tx_in`.
+* The top's route stage ECO has to run (commit 1c8507e fixes the pin name
+  that stopped it); it should repair the 54 slew pins. Its content change
+  also reruns both levels' route stages.
+* The partition: setup -5.1 ps on 8 input paths that the flow's own timing
+  reads as met, 5 slew pins and one capacitance pin left by the ECO's own
+  buffers.
+* Flat timing: the pool response paths (-339.5 to -405.9 ps) need the
+  top's long read data nets split and a partition minimum input budget
+  that does not buy three hold buffers at those pins; `scan_in` misses by
+  40.3 ps.
+* Skew across the levels passes at 96.4 ps with little margin; the
+  partition's own registers spread over about 85 ps.
+* The top's tree script moved two leaves that carry a pool SRAM clock pin
+  as if they were trunk nets (`runs/engine_route.rst` section 13).
+* Both final stages of the top since run C were made by hand from the
+  route before the ECO, and a release run from a clean checkout takes
+  longer than one session (about 2 hours for the partition's route stage
+  and about 2 hours for the top's).
 * RTL freeze with the outline, and a full `make signoff` from a clean
   checkout.
 * Two mutants survive at the top. Each is argued, by tracing and by
