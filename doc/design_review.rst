@@ -86,6 +86,9 @@ The findings of the first review are listed below.
        by +152.0 ps at SS in the functional mode. That register's clock
        arrives at 512.9 ps, 2.6 ps ahead of the mean-arrival reference
        (515.5 ps).
+       Run engine_route_E with bank_route_H3: the worst ``hif_tx_out``
+       path, from ``u_passthru/bus_out[259]``, meets setup by +145.9 ps
+       at SS.
    * - R8
      - Hold buffers on partition-to-top paths were not budgeted.
      - medium
@@ -100,6 +103,13 @@ The findings of the first review are listed below.
        inputs 8.8 ps, outputs 31.7 ps; inside a partition -0.8 ps
        (``pool_req_valid`` into a scan input). The partition's own
        sign-off read hold -8.9 ps at FF (``rsp_credit``, 9 endpoints).
+       Runs engine_route_E and bank_route_H3 (``make own-checks`` at
+       commit 1c8507e): hold buffers 7.30% of the partition, 4.37% of the
+       top, 6.70% of the whole; worst hold at FF by class: ring 159.2 ps,
+       partition to top 0.3 ps, top to partition 137.3 ps, top 3.0 ps,
+       inputs 1.4 ps, outputs 64.1 ps, inside a partition 6.6 ps. The
+       budget of 3% in a partition is not met: the minimum input budget
+       buys up to three hold buffers at the pool data inputs.
    * - R9
      - The top's cell estimate left out the pool's boundary registers.
      - medium
