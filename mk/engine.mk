@@ -3,7 +3,7 @@
 # =============================================================================
 
 ENGINE_BUILD   ?= $(BUILD)/dht_engine
-ENGINE_THREADS ?= 8
+ENGINE_THREADS ?= $(FLOW_THREADS)
 ENGINE_CONFIG  := flow/dht_engine/config.mk
 ENGINE_RESULTS  = $(ENGINE_BUILD)/results
 ENGINE_RTL     ?= $(PKG_SRC) $(COMMON_SRC) $(TOP_SRC)

@@ -10,7 +10,11 @@
 # DFFHQx4 has no scan twin, so synthesis must not use it. SLVT cells are
 # barred until the clock tree, so that only the paths that repair finds short
 # take them.
-FLOW_THREADS  := 8
+# Both levels run one after the other, since the top needs the partition's
+# final views, so each run takes 14 of the machine's 15 cores: at 8 threads
+# the two route stages took about 2 hours each (runs bank_route_H3 and
+# engine_route_E), and a release run did not fit in one session.
+FLOW_THREADS  := 14
 FLOW_DONT_USE := *x1p*_ASAP7* *xp*_ASAP7* SDF* ICG* DFFHQx4* *_ASAP7_75t_SL
 
 # From the clock tree on, hold repair may use the HB delay cells, which the
@@ -37,7 +41,7 @@ FLOW_ECO      := flow/eco/route_eco.tcl
 # (120.2 and 99.1 ps at TT) read 125.1 and 105.4 ps at SS, and the top's
 # pool registers read 68 to 70 ps at SS and under 45 ps at TT, so 75 ps at
 # SS takes the first kind only. The settings count like files.
-FLOW_ECO_SETTINGS := ECO_ROUNDS=2 ECO_CLOCK_SLEW=75 ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L
+FLOW_ECO_SETTINGS := ECO_ROUNDS=3 ECO_CLOCK_SLEW=75 ECO_CLOCK_BUFFER=BUFx8_ASAP7_75t_L
 define flow_eco_settings
 	@mkdir -p $(@D)
 	@echo '$(FLOW_ECO_SETTINGS)' > $@.new

@@ -138,9 +138,15 @@ export DETAILED_ROUTE_END_ITERATION = 15
 # -----------------------------------------------------------------------------
 # Margins of the repair on extracted wires. They are small, since every
 # buffer added here is a detour for the router in a routed partition.
-export ECO_SLEW_MARGIN  = 5
-export ECO_CAP_MARGIN   = 5
-export ECO_SETUP_MARGIN = 5
+# Run bank_route_H3 (5%, 5%, 5 ps, 5 ps) left 5 slew pins and one
+# capacitance pin at sign-off, the last on a buffer of the ECO's own whose
+# routed wire came out 8.5% over its limit, so slew and capacitance now take
+# 10%. Its flow read setup +4.6 ps where sign-off read -5.1 ps on input
+# paths, whose budgets sign-off takes from the register nearest the mean
+# arrival on extracted wires, so setup takes 15 ps.
+export ECO_SLEW_MARGIN  = 10
+export ECO_CAP_MARGIN   = 10
+export ECO_SETUP_MARGIN = 15
 export ECO_HOLD_MARGIN  = 5
 
 # -----------------------------------------------------------------------------

@@ -240,16 +240,18 @@ utl::info FLW 949 [format "Clock gate groups balanced with %d delay buffers, mea
 # further clock buffers. In run engine_route_D, u_passthru/stage1[4] sat at
 # the end of such a wire with 99.1 ps of clock slew at TT against 60 ps.
 # Each such net's registers get one buffer of their own at their centre.
+# A macro's clock pin is a sink like a register's and makes no net a trunk:
+# in run engine_route_E the pool SRAMs counted as buffers, and two leaves
+# that feed an SRAM and 8 and 5 registers were split as if they were trunks.
 proc clock_net_registers {net} {
   set registers {}
   set buffers 0
   foreach iterm [$net getITerms] {
     if {![$iterm isInputSignal]} continue
     set master [[$iterm getInst] getMaster]
-    if {[$master isSequential] && ![string match ICG* [$master getName]] && ![$master isBlock]} {
+    if {[$master isBlock]} continue
+    if {[$master isSequential] && ![string match ICG* [$master getName]]} {
       lappend registers $iterm
-    } elseif {[$master isBlock]} {
-      incr buffers
     } elseif {[regexp {^(BUF|INV|CKINV|ICG)} [$master getName]]} {
       # The tree builder's dummy loads (clkload*) drive nothing
       set output [[$iterm getInst] getFirstOutput]

@@ -139,9 +139,11 @@ export DETAILED_ROUTE_END_ITERATION = 24
 # ECO on the routed wires (flow/eco/route_eco.tcl)
 # -----------------------------------------------------------------------------
 # Small margins, since every buffer added here is a detour for the router.
-# The legalizer's bound is the global route stage's (route.tcl).
-export ECO_SLEW_MARGIN  = 5
-export ECO_CAP_MARGIN   = 5
+# The legalizer's bound is the global route stage's (route.tcl). Slew and
+# capacitance take 10%, as in the partition, whose buffers' own routed wires
+# broke the limits again at 5% (run bank_route_H3).
+export ECO_SLEW_MARGIN  = 10
+export ECO_CAP_MARGIN   = 10
 export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 5
 export ECO_DETAIL_PLACEMENT_ARGS = -max_displacement {1300 260}
