@@ -408,7 +408,7 @@ bank_route_H). So the detailed route stage of both levels ends with an ECO
 (``flow/eco/route_eco.tcl``). It extracts the routed wires, repairs slew,
 capacitance, setup and hold on them, legalizes only the cells that repair
 touched, removes the wires of the nets whose terminals or cells changed,
-and routes again, for up to two rounds. A register clock pin over 75 ps
+and routes again, for up to three rounds. A register clock pin over 75 ps
 of slew at SS gets a buffer of its own halfway along its wire. The ECO
 runs in the stage's own session. There the router keeps its view of the
 routed design and leaves untouched nets alone in its first rounds. The
@@ -418,6 +418,24 @@ partition's run bank_route_H3 the two rounds took setup from -69.3 to
 +4.6 ps and slew violators from 21 to 5 in the flow's own figures. A
 third round in a new session made every figure worse and was taken out
 (``runs/bank_eco.rst`` section 6).
+
+The partition's repair margins on the routed wires are 10% for slew and
+capacitance and 15 ps for setup: sign-off reads the input paths about
+10 ps worse than the flow, since it takes the port budgets from the
+register nearest the mean arrival on extracted wires. The top's are 10%
+for slew and capacitance and 5 ps for setup. On run bank_route_I the
+three rounds took setup from -69.3 to +15.2 ps and slew violators from 21
+to 0, and sign-off read setup +5.6 ps with no slew or capacitance pin
+over its limit. The routes after the rounds stopped at the end iteration
+with up to 12 violations at one SRAM corner, where the new buffers stand.
+A fix stage after the route stage (``flow/eco/route_fix.tcl``) therefore
+reads the router's last report, removes the wires of the nets that it
+names and of every signal net within 1 um of a violation, and routes them
+again (``runs/bank_eco.rst`` section 8).
+
+Each flow run takes 14 of the machine's 15 cores, and the fix stage 4. The
+two levels run one after the other, because the top needs the partition's
+final views; at 8 threads each level's route stage took about 2 hours.
 
 Ring links and partition-to-top paths run between different taps and are
 hold-critical under 5% OCV. Hold buffers sit at the receiving end. Port

@@ -251,3 +251,102 @@ The flow's last extraction read setup +4.6 ps where sign-off reads
 clock arrival, and the flow's SDC read in the route stage does not give
 the same arrival for ``req0_data``. This was not traced further. The
 partition's power is 25.45 mW and its clock latency 308.6 ps at SS.
+
+8. Run bank_route_I: the whole partition again, three ECO rounds
+================================================================
+
+The machine was replaced between sessions, so every result was built again
+from the committed files. Run I is the partition from synthesis at commit
+f9c77ba (``make bank-grt``, then ``make bank-route``), at 14 threads a
+run, with three in-session ECO rounds and wider repair margins (slew and
+capacitance 10%, setup 15 ps, hold 5 ps). Synthesis to global route took
+18 minutes and the route stage 1 hour 30 minutes.
+
+The first route reached 0 violations in round 13 and its extraction read
+the same figures as H3's (the same netlist and placement, at another
+thread count):
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO before: setup WNS -69.3 ps, TNS -2971.9 ps, hold WNS -1.2 ps, slew violators 21, capacitance violators 0
+   [INFO FLW-0973] ECO: u_ring_tx/ring_out_valid$_SDFF_PP0_/CLK at 125.1 ps of clock slew gets eco_clkbuf_0 from clkbuf_3_1_0_clk_regs
+   [INFO FLW-0961] ECO round 1: 125 cells added or resized.
+   [INFO FLW-0962] ECO round 1: 277 nets touched, wires of 220 removed.
+   [INFO FLW-0960] ECO after round 1: setup WNS -14.7 ps, TNS -37.9 ps, hold WNS 5.8 ps, slew violators 37, capacitance violators 3
+   [INFO FLW-0961] ECO round 2: 29 cells added or resized.
+   [INFO FLW-0962] ECO round 2: 57 nets touched, wires of 55 removed.
+   [INFO FLW-0960] ECO after round 2: setup WNS 15.2 ps, TNS 0.0 ps, hold WNS 5.8 ps, slew violators 4, capacitance violators 0
+   [INFO FLW-0961] ECO round 3: 2 cells added or resized.
+   [INFO FLW-0962] ECO round 3: 4 nets touched, wires of 0 removed.
+   [INFO FLW-0960] ECO after: setup WNS 15.2 ps, TNS 0.0 ps, hold WNS 5.9 ps, slew violators 0, capacitance violators 0
+
+Round 1 with the wider margins added 125 cells (H3: 85) and again left
+more slew pins than it found, on the routed wires of its own buffers;
+round 2 took them to 4 and round 3 to none. The routes after the rounds
+did not end clean: each stopped at the stage's end iteration (15) with 5,
+9 and 12 violations, all in a strip under the lower right corner of the
+SRAM ``g_subbank[1].u_subbank/u_sram_low`` (corner at x = 101.58 um,
+y = 52.85 um; violations at x = 101.5 to 101.9 um, y = 50.2 to 52.5 um),
+where round 1's buffers ``wire8202`` and ``wire8522`` stand. The stage does not count the router's last report,
+so the run went on to GDS.
+
+``signoff run signoff/dht_bank.toml -j 3 --record`` on that final stage
+(commit f9c77ba) gave SIGNOFF FAIL with 23 passed:
+
+==============  =========================================================
+Check           Result
+==============  =========================================================
+slack           pass: setup +5.6 ps at SS, hold +5.9 ps at FF; the
+                pending row has nothing left to cover
+electrical      pass: no slew or capacitance pin over its limit; the
+                pending row has nothing left to cover
+routing         3 violations at the SRAM corner: M2 shorts between
+                ``entry_copy[246]`` and ``result[248]`` and between
+                ``g_subbank[0].u_subbank/net5126`` and ``net3955``, and an
+                M3 spacing error between ``net5060`` and VSS
+lvs             the same two shorts
+clocks          pass: clock slew 42.6 ps at TT, skew 74.3 ps
+ir, power       0.212%; 25.46 mW; clock latency 308.2 ps at SS
+drc             0 errors in the windows that the deck ran on
+==============  =========================================================
+
+The 15 ps setup margin left +5.6 ps at sign-off where the flow read
++15.2 ps, so the gap on the input paths is again about 10 ps.
+
+9. Fix stage on run bank_route_I
+================================
+
+Commit 18f89f0 added the fix stage (``flow/eco/route_fix.tcl``,
+``mk/route_fix.mk``). ``make bank-abstract`` ran it on I's route stage at
+4 threads: it read 12 violations in ``5_eco3_drc.rpt``, removed the wires
+of 188 nets (14 named in the report, the rest within 1 um of a violation)
+and routed them again from 2,601 violations in round 0 to none in round
+12 (2,601, 487, 313, 141, 99, 84, 60, 38, 16, 11, 8, 8, 0), in 37
+minutes beside the top's route stage. A scratch copy run earlier with the
+same script and thread count gave the same counts round for round. The
+final stage and the views were then written again; the LEF is the same
+file, and the timing views moved by about 0.01 ps (the clock latency at SS
+went from 308.2 to 308.7 ps).
+
+``signoff run signoff/dht_bank.toml -j 3 --record`` on the fixed partition
+(commit 18f89f0) passed every check but two, and those two failed only on
+their pending rows, which had nothing left to cover:
+
+==============  =========================================================
+Check           Result
+==============  =========================================================
+routing, lvs    pass: 0 router violations, no short or open
+slack           setup +6.9 ps at SS, hold +5.0 ps at FF; failed only on
+                the pending row, which was then removed
+electrical      no pin over a limit; failed only on the pending row, which
+                was then removed
+drc             0 errors in the windows that the deck ran on
+clocks          clock slew 42.6 ps at TT, skew 74.7 ps, latency 308.7 ps
+                at SS
+ir, power       0.212%; 25.46 mW
+==============  =========================================================
+
+With the two rows removed, ``signoff run signoff/dht_bank.toml -j 4
+--record`` on the same database gave **SIGNOFF PASS** (27 passed; not
+applicable: frozen, antenna, rebuilt, levels, goals, faults, record).
+It is the partition's first.

@@ -42,3 +42,9 @@ bank_route_H3,888d14b,dht_bank,detailed route,4.6,0,6.2,,0,,route stage from H2'
 bank_late_eco_H3,af2879b,dht_bank,ECO in a new session,-41.2,-47.3,5.7,,0,,third ECO round in a new session made setup slew and capacitance worse (82 slew and 20 capacitance violators); taken out
 bank_signoff_H3,ca6d733,dht_bank,sign-off,-5.1,,6.2,,0,,signoff run FAIL (24 passed); clocks now pass (42.5 ps); routing DRC LVS clean; IR 0.212%; 5 slew and 1 capacitance pins
 engine_route_E,b4725fd,dht_engine,global route,1.1,0,6.1,0,,,views of bank_route_H2 final stage; uniform grid (M6 5.4 um M7 M8 7.2 um M9 5.4 um); trunk split; skew across levels 92.2 ps at CTS (placement parasitics)
+bank_route_I,f9c77ba,dht_bank,detailed route,15.2,0,5.9,,12,,whole partition again on a new machine at 14 threads; three ECO rounds with margins 10% 10% 15 ps 5 ps; first route 0 violations in round 13; the ECO's routes stopped at 5 9 and 12 violations at one SRAM corner; 0 slew and 0 capacitance violators (flow's own extraction); route stage 1 h 30 min
+bank_signoff_I,f9c77ba,dht_bank,sign-off,5.6,,5.9,,0,,signoff run FAIL (23 passed): slack and electrical pass (pending rows left over); routing 3 violations and LVS 2 shorts at the SRAM corner; IR 0.212%; clock slew 42.6 ps
+bank_fix_I,18f89f0,dht_bank,route fix,,,,,0,,fix stage: 188 nets routed again at 4 threads; 12 violations to 0 in round 12; 37 min
+bank_signoff_I2,18f89f0,dht_bank,sign-off,6.9,,5.0,,0,,signoff run FAIL (25 passed): routing and LVS pass; slack and electrical fail only on their pending rows (removed); IR 0.212%; clock slew 42.6 ps
+engine_route_F,f9c77ba,dht_engine,global route,2.8,0,,0,,,top again on a new machine at 14 threads on bank_route_I's views before its fix stage; trunk split moved 1 register (SRAM leaves left alone); skew across levels 85.3 ps at CTS (placement parasitics); global route 36 min without overflow
+bank_signoff_I3,18f89f0,dht_bank,sign-off,6.9,,5.0,,0,,signoff run PASS (27 passed) after the slack and electrical pending rows were removed; routing DRC LVS IR clocks slack electrical all pass
