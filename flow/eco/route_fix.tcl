@@ -78,7 +78,9 @@ utl::info FLW 983 "Route fix: $count violations in [file tail $report]."
 if {$count == 0} {
   orfs_write_db $::env(RESULTS_DIR)/5_route.odb
   utl::info FLW 984 "Route fix: nothing to route again; 5_route.odb is the route stage's."
-  return
+  # The script runs at the top level of its session, where return fails
+  # (run engine_route_F stopped here): the flow's own scripts exit so too.
+  exit
 }
 
 # -----------------------------------------------------------------------------
