@@ -622,3 +622,81 @@ electrical      54 pins over the slew limit at SS, worst 382 ps at
                 ``place7861/Y``; the ECO that repairs them did not run
 levels          the partition's own run (H3) fails
 ==============  =========================================================
+
+14. Run engine_route_F
+======================
+
+The machine was replaced between sessions, so the top was built again from
+synthesis at commit f9c77ba (``make engine-grt``, then ``make
+engine-route``), at 14 threads, on the views that the partition's run
+bank_route_I wrote before its fix stage (clock latency 247.9 to 332.6 ps
+at SS). Against run E it carries the trunk split that leaves macro clock
+pins out, three ECO rounds with slew and capacitance margins of 10%, and
+the fixed ECO of commit 1c8507e.
+
+* Tree stage (2 min 19 s): the trunk split moved one register
+  (``clknet_5_0__leaf_clk_top_regs``) and left both SRAM leaves alone. The
+  clock gate balance took 138 delay buffers, and the level balance one
+  buffer ahead of the top branch (37.1 to 2.1 ps apart). At SS on
+  placement parasitics: tap spread 0.7 ps, top registers 474.4 to
+  515.5 ps, skew across both levels 85.3 ps.
+* Global route (39 min 36 s): no overflow; the repair found 431 slew
+  violations; setup WNS +2.8 ps, no hold violation.
+* Route stage (1 h 37 min, beside the partition's fix stage and a CI
+  run): the first route reached 0 violations in round 5 (14,677, 2,408,
+  1,899, 142, 17, 0). The ECO, with the flow's own extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO before: setup WNS -34.6 ps, TNS -51.2 ps, hold WNS 6.0 ps, slew violators 55, capacitance violators 0
+   [INFO FLW-0973] ECO: u_pool/read_pending[1]$_SDFF_PN0_/CLK at 77.4 ps of clock slew gets eco_clkbuf_0 from clkbuf_leaf_165_clk_top_regs
+   [INFO FLW-0961] ECO round 1: 62 cells added or resized.
+   [INFO FLW-0960] ECO after round 1: setup WNS 9.5 ps, TNS 0.0 ps, hold WNS 5.8 ps, slew violators 22, capacitance violators 0
+   [INFO FLW-0961] ECO round 2: 17 cells added or resized.
+   [INFO FLW-0960] ECO after round 2: setup WNS 9.3 ps, TNS 0.0 ps, hold WNS 5.5 ps, slew violators 18, capacitance violators 0
+   [INFO FLW-0961] ECO round 3: 6 cells added or resized.
+   [INFO FLW-0960] ECO after: setup WNS 9.3 ps, TNS 0.0 ps, hold WNS 5.5 ps, slew violators 10, capacitance violators 0
+
+  The routes after the rounds ended clean (round 1: 3,658 to 0 in round
+  5; round 2: 417 to 0 in round 3; round 3: 103 to 0 in round 3).
+* Slew after round 2, read in a session of its own on the round's
+  database and SPEF: 10 of the 18 pins lie on nets of ``u_passthru`` and
+  of the pool's write data that buffers of the ECO's own round 1 drive
+  (``wire11327`` to ``wire11334``, which the global route database does
+  not hold), up to 402.9 ps against 320 ps. The repair sizes the nets it
+  makes on placement estimates, and their routed wires came out longer.
+  The other 8 are placement buffers and pool cells within 11 ps of the
+  limit.
+* Fix and final stages: the fix stage read 0 violations in the last
+  report and kept the route stage's database; its first attempt stopped
+  on a ``return`` at the top level of its script (fixed in commit
+  d8c9006). Both stages were run with the commands that make gives, outside
+  make (script ``engine_F_final.sh`` beside the run logs), because the
+  partition's views had been written again after its fix stage (about
+  0.01 ps apart), which make would have taken as a reason to build the top
+  again from synthesis. The final stage merged the fixed partition's GDS.
+  Its report: setup WNS +9.6 ps, no hold violation, 10 slew violators,
+  tap spread 0.1 ps, skew across both levels 92.3 ps at SS and 58.2 ps at
+  FF.
+
+A partial sign-off of F, ``signoff run signoff/dht_engine.toml -j 14
+--out build/signoff/dht_engine_F --only
+lock,placement,grid,size,structure,design,lvs,macros,electrical,parasitics,corners,slack,clocks,routing,levels,sdc,constrained,exceptions``
+(commit d8c9006, after the partition's SIGNOFF PASS), left out drc, ir,
+power and the function checks for time. It gave SIGNOFF FAIL with 16
+passed:
+
+==============  =========================================================
+Check           Result
+==============  =========================================================
+slack           pass: setup +13.3 ps at SS, hold +5.9 ps at FF
+clocks          pass: clock slew 50.5 ps at TT
+lvs, routing    pass: 0 router violations, no short or open
+levels          failed only on its pending row, now that the partition
+                passes its own run; the row was removed
+electrical      open: 10 pins over the slew limit at SS, worst
+                ``u_passthru/_1325_/A`` at 339.3 ps, on nets of the ECO's
+                own buffers
+not run         drc, ir, power, bench, coverage, mutants, gatesim, equiv,
+                rtl, crossings
+==============  =========================================================

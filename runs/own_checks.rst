@@ -314,3 +314,42 @@ the top's repair has not split that net, and the partition's minimum
 input budget (-60 ps at its mean arrival, against capture registers
 behind a clock gate) buys three hold buffers in series at these inputs.
 Run E's path has the same shape; it was not reported in full.
+
+10. Run engine_route_F with bank_route_I
+========================================
+
+``make own-checks OWN_ENGINE_SIGNOFF=build/signoff/dht_engine_F`` at
+commit d8c9006, on the netlists and SPEF files of the partition's full
+sign-off (bank_route_I after its fix stage) and of a partial sign-off of
+the top (``signoff run signoff/dht_engine.toml -j 14 --out
+build/signoff/dht_engine_F --only ...``, which wrote the top's parasitics):
+flat timing fails, clock targets and cell shares pass.
+
+=========  ==========  ======================================================
+Session    Worst       Class and path
+=========  ==========  ======================================================
+func SS    -530.6 ps   from the top into ``u_bank3``:
+                       ``u_pool/g_sram[0].read_data[115]`` to
+                       ``u_pool_port/pool_data[115]`` (the other partitions
+                       -394.7 to -453.4 ps)
+func SS    -59.0 ps    ``scan_in[4]`` into a partition scan input
+func SS    +20.5 ps    inside each partition
+func FF    -0.8 ps     hold, ``u_bank2/u_rsp/rsp_data[40]`` into
+                       ``u_collect/g_skid[2].g_entry[2].value[40]``
+                       (``u_bank1``: -0.5 ps; the other two +4.0 and
+                       +4.5 ps)
+shift SS   +29.5 ps    worst hold; setup met with over 6 ns to spare
+shift FF   +5.9 ps     worst hold
+=========  ==========  ======================================================
+
+Clock targets: tap spread 0.1 ps, insertion 547.7 ps, skew 91.8 ps across
+both levels (E with H3: 96.4 ps). Cell shares: hold buffers 7.30% of the
+partition's cell area, 4.19% of the top's and 6.67% of the whole; SLVT
+cells 0.60%, 0.00% and 0.49%.
+
+The pool response paths are worse than in E (-339.5 to -405.9 ps); their
+shape was not reported in full for F. The top's own sign-off, which times
+the partitions through their Liberty views, met setup (+13.3 ps) and hold
+(+5.9 ps) on the same layout. The new hold misses at FF lie on the
+partition's response outputs into the top's collect skid buffers, which
+the top's flow and its sign-off read as met.

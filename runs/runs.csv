@@ -48,3 +48,6 @@ bank_fix_I,18f89f0,dht_bank,route fix,,,,,0,,fix stage: 188 nets routed again at
 bank_signoff_I2,18f89f0,dht_bank,sign-off,6.9,,5.0,,0,,signoff run FAIL (25 passed): routing and LVS pass; slack and electrical fail only on their pending rows (removed); IR 0.212%; clock slew 42.6 ps
 engine_route_F,f9c77ba,dht_engine,global route,2.8,0,,0,,,top again on a new machine at 14 threads on bank_route_I's views before its fix stage; trunk split moved 1 register (SRAM leaves left alone); skew across levels 85.3 ps at CTS (placement parasitics); global route 36 min without overflow
 bank_signoff_I3,18f89f0,dht_bank,sign-off,6.9,,5.0,,0,,signoff run PASS (27 passed) after the slack and electrical pending rows were removed; routing DRC LVS IR clocks slack electrical all pass
+engine_route_F,d8c9006,dht_engine,detailed route and final,9.6,0,,0,0,,route stage 1 h 37 min: first route 0 violations in round 5; ECO setup -34.6 to +9.3 ps and slew violators 55 to 10 in three rounds; fix stage found nothing; final stage (outside make) merged the fixed partition GDS; skew across levels 92.3 ps at SS
+engine_signoff_F,d8c9006,dht_engine,sign-off (partial),13.3,,5.9,,,,signoff run --only (no drc ir power or function checks): SIGNOFF FAIL 16 passed; slack clocks lvs routing macros pass; levels fails only on its pending row (removed); electrical 10 slew pins at SS (worst 339.3 ps); clock slew 50.5 ps
+flat_timing_F,d8c9006,both,flat timing,-530.6,,-0.8,,,,make own-checks on F with bank_route_I; pool response paths -394.7 to -530.6 ps; scan_in[4] -59.0 ps; inside partitions +20.5 ps; FF hold -0.8 ps on rsp_data into collect; tap spread 0.1 ps; insertion 547.7 ps; skew 91.8 ps
