@@ -11,9 +11,9 @@ register stages. The block is built in ASAP7 for 800 MHz at the slow corner
 
 ![Routed top level](doc/images/dht_engine_routed.png)
 
-The picture shows the routed top level of run `engine_route_E` (final
-stage made from its route at commit 1c8507e, on the previous machine),
-drawn from its final database by `scripts/layout_png.py`: the four
+The picture shows the routed top level of run `engine_route_F` (final
+stage at commit d8c9006), drawn from its final database by
+`scripts/layout_png.py`: the four
 partitions in a 2x2 array around the central cross, the two pool SRAMs in
 the vertical arm, and the top's own cells coloured by unit. Ingress and
 hash sit at the west end of the horizontal arm, the pool logic beside the
