@@ -492,6 +492,22 @@ whole outline. The top places the partition's own tap cell
 (``TAPCELL_ASAP7_75t_L``), because the LVS well check accepts only a tap
 master that the checked level places itself.
 
+The partition's timing views give each constraint as a single value, so
+each view is written at one input transition. Written with the SDC's BUFx4
+driver at every input (about 15 ps) and with no limit on the pins, they let
+the top deliver edges of up to 1,680 ps to the partitions unseen: 1,646 of
+the 3,444 partition inputs of run engine_route_F were over 320 ps at SS.
+The hold buffer behind such a pin then took 612 ps instead of 105 ps, and
+flat timing missed setup on the pool response paths by up to 530.6 ps
+while the top's own timing met them (``runs/engine_route.rst`` section
+15). Every input pin of every view now carries the kit's 320 ps slew limit
+as its ``max_transition``, which the top's repair and its checks keep. The
+slow and typical views are written at 320 ps on every data input, so that
+their setup constraints hold for any edge within the limit; this adds about
+96 ps to each input's setup at SS. The fast view keeps the BUFx4 driver,
+since the sharpest edge gives the least delay inside and so the bound that
+its hold constraints need.
+
 8. Scan and clock gating
 ========================
 

@@ -700,3 +700,51 @@ electrical      open: 10 pins over the slew limit at SS, worst
 not run         drc, ir, power, bench, coverage, mutants, gatesim, equiv,
                 rtl, crossings
 ==============  =========================================================
+
+15. The pool response paths traced
+==================================
+
+The worst flat path of run F with bank_route_I was reported in full in a
+session of the flat set-up (``scripts/flat_timing.tcl`` up to its path
+classes, then ``report_checks -format full_clock_expanded``), and the same
+path through the top's sign-off set-up (the top's database, its SS SPEF and
+the partition's slow view):
+
+.. code-block:: text
+
+   flat: u_pool/g_sram[0].read_data[115] to u_bank3/u_pool_port/pool_data[115]
+     u_pool/_5668_/Y (INVx4)           cap 107.5 fF  slew   85.5  arrival  693.6
+     u_bank3/hold7584/A (HB4xp67)                    slew 1640.5  wire    548.7
+     u_bank3/hold7584/Y                               slew  120.4  delay   612.5
+     hold5793, input70, hold5794                                    +299.0
+     data arrival 2153.7, required 1623.1             slack -530.6
+   top, through the slow view:
+     u_bank3/pool_rsp_data[115] (dht_bank)            slew 1641.0  arrival 1242.4
+     library setup time 113.5 (a single value)        slack  +22.4
+
+Both set-ups read the same wire: the net from the pool's inverter to the
+four partitions has 14.5 kOhm in the top's SPEF, against 150 Ohm and
+0.55 fF inside the partition. The difference lies in the view: its setup
+constraint is one value, written with the SDC's BUFx4 driver at the pin
+(15.1 ps), where the hold buffer behind the pin takes 104.9 ps; with the
+1,640 ps edge it took 612.5 ps. The view carried no slew limit on its
+inputs, so neither the top's repair nor its checks saw the edge. In the
+top's routed database at SS 1,646 of the 3,444 partition inputs were over
+320 ps (2,771 over 150 ps), 1,945 of those over 150 ps being pool read data
+and the rest request data, ring data, configuration and scan inputs.
+
+The ``scan_in[4]`` miss (-59.0 ps) has the same shape: the top's input
+buffer drives 23.7 fF to a partition's scan input at 231.2 ps, and the
+hold buffer behind it takes 218.7 ps.
+
+Changes for the next top run (this commit):
+
+* The partition's views carry ``max_transition`` 320 ps, the kit's limit,
+  on every input pin but the clock. The slow and typical views are written
+  with a 320 ps transition at every data input instead of the BUFx4
+  driver; the fast view keeps the driver for its hold constraints. Against
+  bank_route_I's views, setup at SS rose by 42.0 to 97.6 ps (mean 95.7 ps)
+  on the 859 inputs; the fast view's constraints are unchanged.
+* The top's ECO takes 20% slew margin (10 pins of F were up to 339.3 ps on
+  the nets of its own buffers) and 10 ps hold margin (flat hold into the
+  collector's skid buffers was 6 to 7 ps below the top's own reading).

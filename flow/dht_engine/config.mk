@@ -139,13 +139,21 @@ export DETAILED_ROUTE_END_ITERATION = 24
 # ECO on the routed wires (flow/eco/route_eco.tcl)
 # -----------------------------------------------------------------------------
 # Small margins, since every buffer added here is a detour for the router.
-# The legalizer's bound is the global route stage's (route.tcl). Slew and
-# capacitance take 10%, as in the partition, whose buffers' own routed wires
-# broke the limits again at 5% (run bank_route_H3).
-export ECO_SLEW_MARGIN  = 10
+# The legalizer's bound is the global route stage's (route.tcl). Capacitance
+# takes 10%, as in the partition, whose buffers' own routed wires broke the
+# limits again at 5% (run bank_route_H3). Slew takes 20%, as at global route:
+# after three rounds at 10%, sign-off of run engine_route_F found 10 pins up
+# to 339.3 ps against the 320 ps limit, all on nets of the ECO's own buffers,
+# whose routed wires came out slower than their estimates.
+#
+# Hold takes 10 ps. Flat timing of run engine_route_F with bank_route_I read
+# the paths from the partitions' response registers into the collector's
+# skid buffers 6 to 7 ps worse than the top's own timing through the views
+# (-0.8 ps flat against a top that met hold with its 5 ps margin).
+export ECO_SLEW_MARGIN  = 20
 export ECO_CAP_MARGIN   = 10
 export ECO_SETUP_MARGIN = 5
-export ECO_HOLD_MARGIN  = 5
+export ECO_HOLD_MARGIN  = 10
 export ECO_DETAIL_PLACEMENT_ARGS = -max_displacement {1300 260}
 
 # -----------------------------------------------------------------------------
