@@ -110,6 +110,10 @@ The findings of the first review are listed below.
        inputs 1.4 ps, outputs 64.1 ps, inside a partition 6.6 ps. The
        budget of 3% in a partition is not met: the minimum input budget
        buys up to three hold buffers at the pool data inputs.
+       Runs engine_route_G and bank_route_I (``make own-checks`` at
+       commit a08134f): hold buffers 7.30% of the partition, 3.76% of the
+       top, 6.55% of the whole; worst hold at FF by class: partition to
+       top 7.4 ps, inside a partition 5.0 ps; every class meets hold.
    * - R9
      - The top's cell estimate left out the pool's boundary registers.
      - medium

@@ -748,3 +748,93 @@ Changes for the next top run (this commit):
 * The top's ECO takes 20% slew margin (10 pins of F were up to 339.3 ps on
   the nets of its own buffers) and 10 ps hold margin (flat hold into the
   collector's skid buffers was 6 to 7 ps below the top's own reading).
+
+16. Run engine_route_G
+======================
+
+The top from synthesis at commit a08134f (``make engine-grt``, then
+``make engine-final``), at 14 threads, on the views of bank_route_I with
+the input slew limit (section 15). The partition's fix stage ran again
+first, because its script had changed by one line since it last ran
+(commit d8c9006); it rerouted the same 188 nets to no violation in round
+12, and the views it led to were byte for byte those of a scratch copy
+written from the earlier database. The partition's sign-off ran again on
+it (``signoff run signoff/dht_bank.toml -j 3 --record``): SIGNOFF PASS,
+27 passed.
+
+* Global placement, timing-driven, now saw the partition pins' limit: its
+  first repair found 1,030 slew violations and 749 long wires and kept
+  2,794 buffers in 1,038 nets (+7.3% of the top's cell area); its second
+  found 489. The repair after placement then found 44 (86 buffers).
+* Tree stage (2 min 17 s): the same trunk split (one register) and
+  balance as F; 1,477 hold buffers. Tap spread 0.7 ps, skew across both
+  levels 85.4 ps at SS on placement parasitics.
+* Global route (1 h 56 min, against 40 min for F): 140 extra rounds to
+  remove overflow, with non-default rules dropped on four clock nets, as
+  in F, but each round slower; the overflow lay round the pool SRAMs' pin
+  sides (x 150 to 160 um, y 90 to 117 um and 200 to 225 um: pool request
+  and write data, pool read data and the new buffers). It ended with no
+  overflow and 810,342 um of wire. The repair after it found 299 slew
+  violations (550 buffers in 296 nets). Setup WNS -31.3 ps, on the scan
+  inputs of two partitions only: in the slow view a partition's
+  ``scan_in`` needs 233.9 ps of setup, and the top's path from the port
+  (input delay 500 ps after the mean arrival) through a BUFx12f and
+  52.4 fF of wire arrives 31.3 ps late. Every other class into the
+  partitions met, the pool response paths with 0.1 ps and more.
+* Route stage (about 1 h 40 min): the first route reached 0 violations
+  in round 8 (15,761, 2,640, 2,088, 135, 13, 2, 2, 0). The ECO, with the
+  flow's own extraction:
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO before: setup WNS -40.1 ps, TNS -548.9 ps, hold WNS 5.8 ps, slew violators 15, capacitance violators 0
+   [INFO FLW-0961] ECO round 1: 220 cells added or resized.
+   [INFO FLW-0960] ECO after round 1: setup WNS -241.6 ps, TNS -4441.0 ps, hold WNS 9.6 ps, slew violators 134, capacitance violators 4
+   [INFO FLW-0961] ECO round 2: 129 cells added or resized.
+   [INFO FLW-0960] ECO after round 2: setup WNS -194.7 ps, TNS -1029.5 ps, hold WNS 9.5 ps, slew violators 24, capacitance violators 0
+   [INFO FLW-0961] ECO round 3: 37 cells added or resized.
+   [INFO FLW-0960] ECO after: setup WNS -80.7 ps, TNS -317.4 ps, hold WNS 10.0 ps, slew violators 2, capacitance violators 0
+
+  Before the ECO the misses were pool response paths (-40.1 ps into
+  ``u_bank1``) and one scan input (-32.4 ps). The fix stage found no
+  violation and kept the route stage's database; the final stage ran
+  under make (tap spread 8.2 ps, skew across both levels 92.9 ps at SS).
+* The ECO's own repeaters. The worst path after round 1 (``u_bank1``'s
+  ``pool_rsp_data[388]``, read on ``5_2_eco1.odb`` with its SPEF) runs
+  through ``wire14578``, an ``HB1xp67`` delay cell that the round's
+  ``repair_design`` placed as a long-wire repeater: it drives 24.2 fF
+  at a 574.0 ps slew and takes 246.2 ps, where the path before the round
+  had none. The worst path after round 3 (``u_bank2``'s
+  ``pool_rsp_data[226]``, -80.7 ps, on ``5_2_eco3.odb``) has the same
+  shape: ``wire14733`` (``HB1xp67``) drives 18.5 fF at 425.8 ps and takes
+  208.8 ps, and the next buffer's input is one of the two slew pins left.
+  The route stage and the stages from the clock tree on run with the late
+  list of cells not to use, which frees the HB delay cells for hold
+  repair; ``repair_design`` then takes them as buffers too. The final
+  netlist of G holds 51 ``HB1xp67`` cells, 46 of them named ``wire`` or
+  ``load_slew``; F's held 9, among them the ``u_passthru/wire`` cells
+  whose nets made F's 10 slew pins, and the partition of bank_route_I
+  holds 5 (``u_claim/wire``). The repair must not use the delay cells as
+  repeaters; that change touches the ECO script of both levels and was
+  not made in this run.
+
+A partial sign-off of G, ``signoff run signoff/dht_engine.toml -j 14 --out
+build/signoff/dht_engine_G --only`` with the same checks as F's (commit
+a08134f), gave SIGNOFF FAIL with 16 passed:
+
+==============  =========================================================
+Check           Result
+==============  =========================================================
+slack           fail: setup -80.7 ps at SS (``u_pool/g_sram[0].read_data
+                [226]`` into ``u_bank2/pool_rsp_data[226]``), 5 of 16,730
+                endpoints, -317.2 ps in all; hold +9.8 ps
+electrical      open: 2 pins over the slew limit at SS, worst
+                ``place10262/A`` at 427.3 ps, on the net of ``wire14733``
+clocks, lvs,    pass
+routing, levels
+not run         drc, ir, power, antenna and the function checks
+==============  =========================================================
+
+Against F, the partitions' inputs are now held to the slew limit by the
+top's own repair and checks; the misses that are left lie on the ECO's
+delay-cell repeaters and on the scan inputs' setup in the slow view.

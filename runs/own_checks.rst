@@ -353,3 +353,22 @@ the partitions through their Liberty views, met setup (+13.3 ps) and hold
 (+5.9 ps) on the same layout. The new hold misses at FF lie on the
 partition's response outputs into the top's collect skid buffers, which
 the top's flow and its sign-off read as met.
+
+11. Run engine_route_G with bank_route_I
+========================================
+
+``make own-checks OWN_ENGINE_SIGNOFF=build/signoff/dht_engine_G OWN_JOBS=3``
+at commit a08134f, on the partial sign-off of G (which wrote the top's
+parasitics) and the partition's sign-off of the same commit: flat timing
+fails, clock targets and cell shares pass.
+
+Flat timing fails on two paths only, both from ``u_pool/g_sram[0].read_data
+[226]`` (whose net runs through the ECO's ``HB1xp67`` repeater
+``wire14733``, ``runs/engine_route.rst`` section 16): into ``u_bank2``
+-61.3 ps and into ``u_bank3`` -43.1 ps at SS. Against F, the other pool
+response paths, the scan inputs (worst input class +9.9 ps at SS in the
+functional mode) and hold at FF from the partitions into the top (worst
++7.4 ps, from ``u_bank1``) now meet; inside each partition +20.5 ps setup
+and +5.0 ps hold at FF. Clock targets: tap spread 8.8 ps, insertion
+544.4 ps, skew 91.9 ps. Cell shares: hold buffers 7.30% of the partition,
+3.76% of the top, 6.55% of the whole; SLVT 0.60%, 0.00%, 0.48%.

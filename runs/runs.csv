@@ -51,3 +51,8 @@ bank_signoff_I3,18f89f0,dht_bank,sign-off,6.9,,5.0,,0,,signoff run PASS (27 pass
 engine_route_F,d8c9006,dht_engine,detailed route and final,9.6,0,,0,0,,route stage 1 h 37 min: first route 0 violations in round 5; ECO setup -34.6 to +9.3 ps and slew violators 55 to 10 in three rounds; fix stage found nothing; final stage (outside make) merged the fixed partition GDS; skew across levels 92.3 ps at SS
 engine_signoff_F,d8c9006,dht_engine,sign-off (partial),13.3,,5.9,,,,signoff run --only (no drc ir power or function checks): SIGNOFF FAIL 16 passed; slack clocks lvs routing macros pass; levels fails only on its pending row (removed); electrical 10 slew pins at SS (worst 339.3 ps); clock slew 50.5 ps
 flat_timing_F,d8c9006,both,flat timing,-530.6,,-0.8,,,,make own-checks on F with bank_route_I; pool response paths -394.7 to -530.6 ps; scan_in[4] -59.0 ps; inside partitions +20.5 ps; FF hold -0.8 ps on rsp_data into collect; tap spread 0.1 ps; insertion 547.7 ps; skew 91.8 ps
+engine_route_G,a08134f,dht_engine,global route,-31.3,,,0,,,partition views with 320 ps input slew limit; timing-driven placement kept 2794 buffers in 1038 nets; global route 1 h 56 min (F 40 min) without overflow; WNS on two partitions' scan_in only (slow view setup 233.9 ps)
+bank_signoff_I4,a08134f,dht_bank,sign-off,6.9,,5.0,,0,,fix stage run again (same 188 nets to 0 in round 12) and final; signoff run PASS 27 passed
+engine_route_G,a08134f,dht_engine,detailed route and final,-80.7,-317.4,10.0,0,0,,first route 0 violations in round 8; ECO setup -40.1 to -241.6 to -194.7 to -80.7 ps; slew violators 15 to 134 to 24 to 2; worst paths through HB1xp67 delay cells that repair_design placed as wire repeaters; fix stage found nothing; final under make; skew across levels 92.9 ps at SS
+engine_signoff_G,a08134f,dht_engine,sign-off (partial),-80.7,-317.2,9.8,,,,signoff run --only (no drc ir power antenna or function checks): SIGNOFF FAIL 16 passed; slack fails (5 endpoints on pool response paths); electrical 2 slew pins at SS (worst 427.3 ps on an HB1xp67 repeater net); clocks lvs routing levels pass
+flat_timing_G,a08134f,both,flat timing,-61.3,,7.4,,,,make own-checks on G with bank_route_I; only two pool response paths fail (-61.3 and -43.1 ps) through an HB1xp67 repeater; scan inputs +9.9 ps; FF hold partition to top +7.4 ps; tap spread 8.8 ps; insertion 544.4 ps; skew 91.9 ps

@@ -12,7 +12,7 @@ register stages. The block is built in ASAP7 for 800 MHz at the slow corner
 ![Routed top level](doc/images/dht_engine_routed.png)
 
 The picture shows the routed top level of run `engine_route_F` (final
-stage at commit d8c9006), drawn from its final database by
+stage at commit d8c9006; G's picture was not drawn), drawn from its final database by
 `scripts/layout_png.py`: the four
 partitions in a 2x2 array around the central cross, the two pool SRAMs in
 the vertical arm, and the top's own cells coloured by unit. Ingress and
@@ -38,29 +38,30 @@ from the committed files, now at 14 threads a run.
   +5.0 ps at FF, routing, DRC (in the 40 of 196 windows that it draws),
   LVS, IR drop 0.212%, clock slew 42.6 ps, no slew or capacitance pin over
   its limit.
-* Top, run `engine_route_F` (commit f9c77ba, on the partition's views
-  written before its fix stage): skew across both levels 85.3 ps at the
-  tree stage (placement parasitics), global route without overflow at
-  setup +2.8 ps, first detailed route clean in round 5. The route stage's
-  ECO took setup from -34.6 ps to +9.3 ps and slew violators from 55 to
-  10 in three rounds (the flow's own extraction). The fix stage found
-  nothing to route again, and the final stage merged the fixed
-  partition's GDS; its report reads setup +9.6 ps, no hold violation, 10
-  slew violators and skew across both levels 92.3 ps at SS
-  (`runs/engine_route.rst` section 14). The fix and final stages ran
-  outside make (see the open items). A full sign-off of F has not run;
-  the last full top sign-off on record is run `engine_route_E`'s on the
-  previous machine (SIGNOFF FAIL, 24 passed: 54 slew pins and levels;
-  section 13).
-* A partial sign-off of F (drc, ir, power and the function checks left
-  out for time) passes slack (setup +13.3 ps, hold +5.9 ps), clocks,
-  LVS, routing and levels, and leaves 10 slew pins at SS (worst
-  339.3 ps).
-* Own checks on F with I (`runs/own_checks.rst` section 10): flat timing
-  fails on the pool response paths (-394.7 to -530.6 ps at SS), on
-  `scan_in[4]` (-59.0 ps) and, by under 1 ps, on hold at FF from two
-  partitions' response outputs into the top; the clock targets (skew
-  91.8 ps) and cell shares pass.
+* Top, run `engine_route_G` (commit a08134f; `runs/engine_route.rst`
+  sections 15 and 16). A trace of F's worst flat path found 1,640 ps edges
+  at the partitions' pool pins: the partition's timing views had no slew
+  limit on their inputs and single-valued constraints written with a
+  15 ps edge. The views now carry the kit's 320 ps limit on every input,
+  and the slow and typical views are written at it. G, built from
+  synthesis under make on those views, placed 2,794 buffers on the
+  partitions' inputs, routed without overflow (global route 1 h 56 min),
+  and ended its route stage's ECO at setup -80.7 ps with 2 slew pins.
+  Its worst paths run through `HB1xp67` delay cells that the ECO's
+  `repair_design` placed as wire repeaters (the stages from the clock
+  tree on free the delay cells for hold repair); F's 10 slew pins had
+  the same cause.
+* A partial sign-off of G (drc, ir, power, antenna and the function
+  checks left out for time): SIGNOFF FAIL, 16 passed. Slack fails (setup
+  -80.7 ps at SS on 5 endpoints, hold +9.8 ps at FF), 2 slew pins at SS
+  (worst 427.3 ps); clocks, LVS, routing and levels pass. The last full
+  top sign-off on record is run `engine_route_E`'s (SIGNOFF FAIL, 24
+  passed; section 13).
+* Own checks on G with I (`runs/own_checks.rst` section 11): flat timing
+  fails on two pool response paths only (-61.3 and -43.1 ps at SS, both
+  through the same delay-cell repeater); scan inputs (+9.9 ps) and hold
+  at FF into the top (+7.4 ps) now meet. Clock targets (skew 91.9 ps)
+  and cell shares pass.
 
 The targets against the measured results are listed below. The testbench,
 coverage and mutant figures come from commit 3666b69 (the partition's
@@ -86,13 +87,13 @@ table. The RTL has not changed since commit 3666b69.
 | Partition slew, capacitance, clock slew | within limits | no pin over a limit; clock slew 42.6 ps, within 60 ps (same) | same |
 | Partition IR drop | 0.5% share of 2% | 0.212% (same) | same |
 | Partition gate-level simulation, equivalence | pass | pass (same) | same |
-| Top setup and hold, sign-off | met | setup +13.3 ps, hold +5.9 ps (engine_route_F, partial sign-off) | `signoff run signoff/dht_engine.toml` |
-| Top DRC, LVS, IR drop | clean, 1.5% share | LVS clean (engine_route_F, partial); DRC 0 errors in 231 of 1,155 windows, VSS 1.040%, VDD 0.985% (engine_route_E; not run on F) | same |
-| Top slew and clock slew | within limits | 10 pins over at SS (worst 339.3 ps); clock slew 50.5 ps, within 60 ps (engine_route_F, partial) | same |
-| Flat timing, both levels, SS and FF, both modes | met | fails: pool response paths -394.7 to -530.6 ps, scan input -59.0 ps, hold -0.8 ps at FF on partition responses into the top; inside each partition +20.5 ps (engine_route_F with bank_route_I) | `make own-checks` |
-| Hold buffers | under 8% of cell area | partition 7.30%, top 4.19%, whole 6.67% (same) | `make own-checks` |
-| SLVT cells | at most 25% | partition 0.60%, top 0.00%, whole 0.49% (same) | `make own-checks` |
-| Tap spread, insertion, skew (SS) | 20 ps, 595 ps, 100 ps | 0.1, 547.7, 91.8 ps on the routed top (same) | `make own-checks` |
+| Top setup and hold, sign-off | met | fails: setup -80.7 ps on 5 endpoints, hold +9.8 ps (engine_route_G, partial sign-off; F met with +13.3 / +5.9 ps on views without input slew limits) | `signoff run signoff/dht_engine.toml` |
+| Top DRC, LVS, IR drop | clean, 1.5% share | LVS clean (engine_route_G, partial); DRC 0 errors in 231 of 1,155 windows, VSS 1.040%, VDD 0.985% (engine_route_E; not run on F) | same |
+| Top slew and clock slew | within limits | 2 pins over at SS (worst 427.3 ps); clocks pass (engine_route_G, partial) | same |
+| Flat timing, both levels, SS and FF, both modes | met | fails: two pool response paths -61.3 and -43.1 ps at SS; every other class meets, inside each partition +20.5 ps (engine_route_G with bank_route_I) | `make own-checks` |
+| Hold buffers | under 8% of cell area | partition 7.30%, top 3.76%, whole 6.55% (same) | `make own-checks` |
+| SLVT cells | at most 25% | partition 0.60%, top 0.00%, whole 0.48% (same) | `make own-checks` |
+| Tap spread, insertion, skew (SS) | 20 ps, 595 ps, 100 ps | 8.8, 544.4, 91.9 ps on the routed top (same) | `make own-checks` |
 | Plain channels | at most 12 um | 5.1 to 5.2 um (same) | `make own-checks` |
 | Protocol models | no error | no error, 3 runs | `make model` |
 | Four-state reset, Icarus | no unknown control output | none, top and partition | `make four-state` |
@@ -101,29 +102,30 @@ table. The RTL has not changed since commit 3666b69.
 Open items, each in `signoff/pending` with its figure where sign-off
 judges it:
 
-* The top: run `engine_route_F` has to be signed off in full. Its route
-  stage's ECO left 10 slew violators in the flow's own extraction. After
-  its second round, 10 of the 18 were on the routed wires of buffers that
-  the ECO's repair had itself added on the pass-through bus and the pool's
-  write data (the repair sizes new nets on placement estimates, and their
-  routed wires came out longer).
-* The top's next full sign-off must also run drc, ir, power and the
-  function checks on F, which the partial run left out.
-* Flat timing: the pool response paths (-394.7 to -530.6 ps, F with I)
-  need the top's long read data nets split and a partition minimum input
-  budget that does not buy three hold buffers at those pins; `scan_in`
-  misses by 59.0 ps; two partition response outputs miss hold into the
-  top by 0.5 and 0.8 ps at FF, which the top's own timing reads as met.
+* The route ECO's `repair_design` takes the HB delay cells as wire
+  repeaters, because the stages from the clock tree on free them for hold
+  repair. They are behind the top's setup miss (-80.7 ps, run G), its
+  slew pins (G: 2, F: 10) and 5 `wire` cells in the partition. The fix
+  (keep the delay cells out of `repair_design`) changes the ECO script of
+  both levels, so both route stages run again.
+* The top's scan inputs: in the slow view a partition's `scan_in` needs
+  233.9 ps of setup, and the top's path from the port (500 ps after the
+  mean arrival in the functional mode) misses by 31.3 to 53.3 ps. In the
+  functional mode these ports reach only scan inputs of flip-flops whose
+  scan enable is held at 0; a functional-mode false path with a proof,
+  or a register stage, is still to be chosen.
+* The top's global route took 1 h 56 min on G (40 min on F), with its
+  overflow round the pool SRAMs' pin sides.
+* The top's next full sign-off must also run drc, ir, power, antenna and
+  the function checks.
+* Flat timing on G with I fails on two pool response paths (-61.3 and
+  -43.1 ps), on the ECO's delay-cell repeater named above.
 * The partition's routes after the ECO rounds do not end clean at one SRAM
   corner; the fix stage mends that, but the cause (the new buffers' place
   next to the SRAM) is not removed.
-* The top's fix and final stages of run F were run with the commands that
-  make gives, outside make, because the partition's views were written
-  again after the top's route stage had started (they moved by about
-  0.01 ps), and make would have built the top again from synthesis. A
-  release run from a clean checkout took about 2 hours 35 minutes for the
-  partition with its fix stage and about 2 hours 45 minutes for the top,
-  plus sign-off, at 14 threads on a machine that ran both at once.
+* A release run from a clean checkout takes about 2 hours 35 minutes for
+  the partition with its fix stage and, on G, about 4 hours for the top,
+  plus sign-off, at 14 threads: longer than a working session.
 * RTL freeze with the outline, and a full `make signoff` from a clean
   checkout.
 * Two mutants survive at the top. Each is argued, by tracing and by
