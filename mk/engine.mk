@@ -40,8 +40,8 @@ ENGINE_PLACE_IN = $(ENGINE_CONFIG) flow/dht_engine/place.tcl $(FLOW_LIBRARY) $(B
 ENGINE_CLOCK_IN = $(ENGINE_CONFIG) flow/dht_engine/htree.tcl flow/dht_engine/htree_figures.tcl \
                   flow/dht_engine/clock.tcl constraints/dht_engine.func.sdc $(FLOW_LIBRARY) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) \
                   $(ENGINE_BUILD)/clock.settings $(ENGINE_BUILD)/place.sum
-ENGINE_GRT_IN   = $(ENGINE_CONFIG) flow/dht_engine/route.tcl $(ENGINE_BUILD)/cts.sum
-ENGINE_ROUTE_IN = $(ENGINE_CONFIG) $(FLOW_ECO) flow/eco/extract.tcl $(ENGINE_BUILD)/eco.settings $(ENGINE_BUILD)/grt.sum
+ENGINE_GRT_IN   = $(ENGINE_CONFIG) flow/dht_engine/route.tcl $(FLOW_ECO_LIB) $(ENGINE_BUILD)/cts.sum
+ENGINE_ROUTE_IN = $(ENGINE_CONFIG) $(FLOW_ECO) $(FLOW_ECO_LIB) flow/eco/extract.tcl $(ENGINE_BUILD)/eco.settings $(ENGINE_BUILD)/grt.sum
 ENGINE_FINAL_IN = $(ENGINE_CONFIG) flow/dht_engine/final_pre.tcl flow/dht_engine/final.tcl \
                   flow/dht_engine/htree_figures.tcl $(BANK_GDS) $(ENGINE_BUILD)/route.sum
 

@@ -34,6 +34,9 @@ FLOW_LIBRARY  := $(sort $(wildcard flow/lib/*.tcl))
 # (flow/eco/route_eco.tcl). It is given on the command line, with the
 # stage's other settings, so that adding it changed no earlier stage.
 FLOW_ECO      := flow/eco/route_eco.tcl
+# Procedures that the ECO, the route fix and the top's global route stage
+# share, among them the wrappers that keep the delay cells for hold repair
+FLOW_ECO_LIB  := flow/eco/eco_lib.tcl
 
 # Rounds of the ECO, and the slow-corner clock slew (ps) over which a clock
 # pin gets a buffer of its own (route_eco.tcl). Sign-off judges clock slew
@@ -86,7 +89,7 @@ BANK_PLACE_IN := $(BANK_CONFIG) flow/dht_bank/global_place_pre.tcl flow/dht_bank
 BANK_CLOCK_IN := $(BANK_CONFIG) flow/dht_bank/clock_pre.tcl flow/dht_bank/clock.tcl flow/dht_bank/route_pre.tcl \
                  constraints/dht_bank.func.sdc
 BANK_ROUTE_IN := $(BANK_CONFIG) $(wildcard flow/dht_bank/route*.tcl) constraints/dht_bank.func.sdc
-BANK_DRT_IN   := $(BANK_CONFIG) $(FLOW_ECO) flow/eco/extract.tcl flow/dht_bank/eco_legalize.tcl $(BANK_BUILD)/eco.settings
+BANK_DRT_IN   := $(BANK_CONFIG) $(FLOW_ECO) $(FLOW_ECO_LIB) flow/eco/extract.tcl flow/dht_bank/eco_legalize.tcl $(BANK_BUILD)/eco.settings
 BANK_VIEW_IN  := $(BANK_CONFIG) flow/dht_bank/abstract.tcl constraints/dht_bank.func.sdc
 BANK_CORNERS  := slow typ fast
 

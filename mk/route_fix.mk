@@ -40,7 +40,7 @@ $(BANK_BUILD)/fix.settings: flow-always
 	$(flow_fix_settings)
 
 $(BANK_BUILD)/fix.sum: $(BANK_BUILD)/fix.settings flow-always
-	$(call flow_sum,$(BANK_CONFIG) $(FLOW_FIX) $(BANK_BUILD)/fix.settings)
+	$(call flow_sum,$(BANK_CONFIG) $(FLOW_FIX) $(FLOW_ECO_LIB) $(BANK_BUILD)/fix.settings)
 
 $(BANK_RESULTS)/5_route_unfixed.odb: $(BANK_BUILD)/route.done
 	cp $(BANK_RESULTS)/5_route.odb $@
@@ -58,7 +58,7 @@ $(ENGINE_BUILD)/fix.settings: flow-always
 	$(flow_fix_settings)
 
 $(ENGINE_BUILD)/fix.sum: $(ENGINE_BUILD)/route.done $(ENGINE_BUILD)/fix.settings flow-always
-	$(call flow_sum,$(ENGINE_CONFIG) $(FLOW_FIX) $(ENGINE_BUILD)/fix.settings $(ENGINE_BUILD)/route.sum)
+	$(call flow_sum,$(ENGINE_CONFIG) $(FLOW_FIX) $(FLOW_ECO_LIB) $(ENGINE_BUILD)/fix.settings $(ENGINE_BUILD)/route.sum)
 
 $(ENGINE_RESULTS)/5_route_unfixed.odb: $(ENGINE_BUILD)/route.done
 	cp $(ENGINE_RESULTS)/5_route.odb $@

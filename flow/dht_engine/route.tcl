@@ -2,6 +2,11 @@
 # route.tcl : clock lanes and the clock pin before global routing
 # =============================================================================
 
+# The stage's repair keeps the delay cells for hold repair (eco_lib.tcl): in
+# run engine_route_G its repair_design placed 4 HB1xp67 cells as repeaters.
+source [file join [file dirname [file dirname [file normalize [info script]]]] eco eco_lib.tcl]
+eco_hold_only_delay_cells
+
 # The M7 trunk, the M6 bar and the M7 arms were held free by routing
 # keep-outs since the floorplan. They go now, before the clock nets are
 # routed. The trunk keep-out also covers the clock port pin, which the router

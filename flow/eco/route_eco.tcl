@@ -13,6 +13,8 @@
 # left clean.
 
 set ::eco_dir [file dirname [file normalize [info script]]]
+source [file join $::eco_dir eco_lib.tcl]
+eco_hold_only_delay_cells
 set eco_results $::env(RESULTS_DIR)
 set eco_reports $::env(REPORTS_DIR)
 set eco_block [ord::get_db_block]
@@ -182,6 +184,7 @@ proc eco_round {round} {
   if {$round == 1} {
     eco_clock_pins
   }
+  # The delay cells serve the hold repair only (eco_lib.tcl)
   repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
   repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -verbose
   repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
@@ -236,14 +239,7 @@ proc eco_round {round} {
       dict set eco_dirty $name $net
     }
   }
-  set eco_destroyed 0
-  dict for {name net} $eco_dirty {
-    set wire [$net getWire]
-    if {$wire ne "NULL"} {
-      odb::dbWire_destroy $wire
-      incr eco_destroyed
-    }
-  }
+  set eco_destroyed [eco_destroy_wires $eco_dirty]
   # Overflow is left to the detailed router, so that the incremental global
   # route does not rip up other nets through crowded cells
   global_route -end_incremental -allow_congestion

@@ -17,6 +17,7 @@
 # unchanged.
 
 source $::env(SCRIPTS_DIR)/load.tcl
+source [file join [file dirname [file normalize [info script]]] eco_lib.tcl]
 load_design $::env(ROUTE_FIX_INPUT) 5_route.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -142,14 +143,7 @@ foreach name [dict keys $named] {
 # -----------------------------------------------------------------------------
 remove_fillers
 global_route -start_incremental
-set destroyed 0
-dict for {name net} $dirty {
-  set wire [$net getWire]
-  if {$wire ne "NULL"} {
-    odb::dbWire_destroy $wire
-    incr destroyed
-  }
-}
+set destroyed [eco_destroy_wires $dirty]
 global_route -end_incremental -allow_congestion
 utl::info FLW 986 "Route fix: wires of $destroyed nets removed, [dict size $named] named in the report."
 
