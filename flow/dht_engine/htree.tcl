@@ -221,6 +221,15 @@ foreach net [list $clock_net $trunk_net $bar_net {*}[dict values $arm_nets]] {
 # listed, so they are not buffered again. A tap net has one sink, which the
 # tree builder leaves as it is. The flow reads CTS_ARGS after this hook, so
 # the list goes there.
+#
+# The tree builder gives each listed net's root a rule of its own with twice
+# the spacing (CTS_NDR_0 to CTS_NDR_39 in run engine_route_G, on 80 short
+# nets from a clock gate to its first buffer). The global router of that
+# run could not clear its overflow round the pool SRAMs' pin sides with
+# them: four times it ran 30 extra rounds and then dropped the rule of one
+# such net (GRT-0273), 140 extra rounds and 1 h 56 min in all, against
+# 40 min for run engine_route_F. The trunk and the H keep their own rule
+# (above); the tree builder adds none (-apply_ndr none).
 set tree_nets [lmap net $tap_nets {$net getName}]
 set pending [list $top_net]
 while {[llength $pending]} {
@@ -235,7 +244,7 @@ while {[llength $pending]} {
     }
   }
 }
-set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets \
+set ::env(CTS_ARGS) [list -sink_clustering_enable -repair_clock_nets -apply_ndr none \
   -buf_list {BUFx4_ASAP7_75t_L BUFx8_ASAP7_75t_L BUFx12_ASAP7_75t_L} \
   -clk_nets [join $tree_nets " "]]
 utl::info FLW 934 "Tree nets: [llength $tree_nets] ([llength $tap_nets] taps, the top branch and its clock gates)."
