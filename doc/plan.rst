@@ -419,6 +419,16 @@ partition's run bank_route_H3 the two rounds took setup from -69.3 to
 third round in a new session made every figure worse and was taken out
 (``runs/bank_eco.rst`` section 6).
 
+From the clock tree on, the flow frees the HB delay cells for hold
+repair. Every other repair runs with them barred (``flow/eco/eco_lib.tcl``:
+``repair_design``, setup repair and power recovery in the route ECO of
+both levels and in the top's global route stage). In run engine_route_G
+the ECO had used 46 of them as wire repeaters, and its worst setup path
+(-80.7 ps) ran through one that took 208.8 ps; with them barred, the
+partition's ECO (run bank_route_J) ended in two rounds with no slew pin
+and routes without a violation, where run bank_route_I had needed three
+rounds and a fix stage (``runs/bank_eco.rst`` section 10).
+
 The partition's repair margins on the routed wires are 10% for slew and
 capacitance and 15 ps for setup: sign-off reads the input paths about
 10 ps worse than the flow, since it takes the port budgets from the

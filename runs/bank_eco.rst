@@ -350,3 +350,62 @@ With the two rows removed, ``signoff run signoff/dht_bank.toml -j 4
 --record`` on the same database gave **SIGNOFF PASS** (27 passed; not
 applicable: frozen, antenna, rebuilt, levels, goals, faults, record).
 It is the partition's first.
+
+10. Run bank_route_J: the delay cells kept for hold repair
+==========================================================
+
+Run engine_route_G showed that the route ECO's ``repair_design`` took the
+HB delay cells as long-wire and load-slew repeaters (runs/engine_route.rst
+section 16); the partition of run I held 5 such cells (``u_claim/wire``).
+Commit 4861002 added ``flow/eco/eco_lib.tcl``: once installed, it runs
+``repair_design``, setup repair and power recovery with the HB cells
+barred and hold repair with them free. The route ECO of both levels and
+the top's global route stage install it, and the wire-removal loop that
+the ECO and the fix stage each held is one procedure there. A scratch
+session on G's global route database (placement parasitics, slew margin
+60%) inserted no HB cell in ``repair_design`` or setup repair and 185 in
+hold repair; it also resized 168 existing HB hold cells on slew-violating
+nets to other buffers.
+
+``make bank-abstract`` at commit 4861002 ran the partition's route stage
+again from I's global route (the change touched no earlier stage), at 14
+threads, in 58 minutes (run I: 1 hour 30 minutes, and its fix stage 37
+more). The first route was I's, and so were the figures before the ECO:
+
+.. code-block:: text
+
+   [INFO FLW-0996] Delay cells kept for hold repair: 24 HB cells barred in repair_design and setup repair.
+   [INFO FLW-0960] ECO before: setup WNS -69.3 ps, TNS -2971.9 ps, hold WNS -1.2 ps, slew violators 21, capacitance violators 0
+   [INFO FLW-0961] ECO round 1: 126 cells added or resized.
+   [INFO FLW-0962] ECO round 1: 279 nets touched, wires of 221 removed.
+   [INFO FLW-0960] ECO after round 1: setup WNS -15.9 ps, TNS -42.2 ps, hold WNS 5.5 ps, slew violators 0, capacitance violators 0
+   [INFO FLW-0961] ECO round 2: 13 cells added or resized.
+   [INFO FLW-0962] ECO round 2: 28 nets touched, wires of 26 removed.
+   [INFO FLW-0960] ECO after: setup WNS 8.7 ps, TNS 0.0 ps, hold WNS 5.5 ps, slew violators 0, capacitance violators 0
+
+Against run I, round 1 left no slew pin (I: 37 and 3 capacitance pins)
+and the ECO ended after two rounds. The routes after both rounds ended
+with 0 violations (I: 5, 9 and 12 at the SRAM corner), so the fix stage
+found nothing to route again (``Route fix: 0 violations in
+5_eco2_drc.rpt``) and kept the route stage's database. The final netlist
+holds 2,993 HB cells, none of them outside hold repair (I: 5). The
+partition's ECO jams at the SRAM corner in runs H2 to I thus went with
+the delay-cell repeaters; no other change was made between I and J.
+
+``signoff run signoff/dht_bank.toml -j 3 --record`` on J's final stage
+(commit 4861002) gave **SIGNOFF PASS**, 27 passed (not applicable:
+frozen, antenna, rebuilt, levels, goals, faults, record):
+
+==============  =========================================================
+Figure          bank_route_J (run I in brackets)
+==============  =========================================================
+setup, SS       +5.8 ps (+6.9)
+hold, FF        +5.5 ps (+5.0)
+clock           latency 309.5 ps at SS, skew 75.4 ps, slew 42.6 ps at TT
+IR drop         0.212% (0.212%)
+power           25.46 mW (25.46)
+cell area       4,248.3 um2
+==============  =========================================================
+
+The views were written again from J (``make bank-abstract``); the top's
+run engine_route_H reads them.

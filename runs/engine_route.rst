@@ -838,3 +838,30 @@ not run         drc, ir, power, antenna and the function checks
 Against F, the partitions' inputs are now held to the slew limit by the
 top's own repair and checks; the misses that are left lie on the ECO's
 delay-cell repeaters and on the scan inputs' setup in the slow view.
+
+17. Run engine_route_H (started)
+================================
+
+The top from synthesis at commit 6928340 (``make engine-grt``, then
+``make engine-final``), at 14 threads, on the views of bank_route_J
+(``runs/bank_eco.rst`` section 10). Against G it has three changes:
+
+* the views of J, whose partition has no delay-cell repeater;
+* the global route stage and the route ECO keep the HB delay cells for
+  hold repair (``flow/eco/eco_lib.tcl``, commit 4861002): in G the ECO
+  had placed 46 of them as wire and load-slew repeaters and the global
+  route stage's repair 4 (``wire13931``, ``wire13938``, ``wire13957``,
+  ``wire14094``), read from G's databases;
+* the tree builder adds no rule of its own (``-apply_ndr none`` in
+  ``flow/dht_engine/htree.tcl``, commit 6928340). In G it gave 40 rules
+  of double spacing to the gated-clock roots and their first nets (82
+  nets, read from G's tree database). G's global router ran 29, 30, 30
+  and 30 extra rounds and then dropped the rule of one such net each
+  time (``clknet_0_u_dispatch/req1_clk``, ``clknet_0_u_ingress0/port_clk``,
+  ``clknet_0_u_pool/g_sram[0].input_clk``, ``u_hash1/stage1_clk``), and
+  cleared its overflow 24 rounds after the fourth. Whether the rules held
+  the overflow, or only lay in it, is to be read from H's global route.
+
+The scan inputs' setup in the slow view (section 16) is not changed in H.
+H's results were not in when this record was written; they go into the
+run table and a section of their own.

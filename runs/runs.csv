@@ -56,3 +56,5 @@ bank_signoff_I4,a08134f,dht_bank,sign-off,6.9,,5.0,,0,,fix stage run again (same
 engine_route_G,a08134f,dht_engine,detailed route and final,-80.7,-317.4,10.0,0,0,,first route 0 violations in round 8; ECO setup -40.1 to -241.6 to -194.7 to -80.7 ps; slew violators 15 to 134 to 24 to 2; worst paths through HB1xp67 delay cells that repair_design placed as wire repeaters; fix stage found nothing; final under make; skew across levels 92.9 ps at SS
 engine_signoff_G,a08134f,dht_engine,sign-off (partial),-80.7,-317.2,9.8,,,,signoff run --only (no drc ir power antenna or function checks): SIGNOFF FAIL 16 passed; slack fails (5 endpoints on pool response paths); electrical 2 slew pins at SS (worst 427.3 ps on an HB1xp67 repeater net); clocks lvs routing levels pass
 flat_timing_G,a08134f,both,flat timing,-61.3,,7.4,,,,make own-checks on G with bank_route_I; only two pool response paths fail (-61.3 and -43.1 ps) through an HB1xp67 repeater; scan inputs +9.9 ps; FF hold partition to top +7.4 ps; tap spread 8.8 ps; insertion 544.4 ps; skew 91.9 ps
+bank_route_J,4861002,dht_bank,detailed route and final,8.7,0,5.5,,0,,route ECO with HB delay cells barred outside hold repair; 2 rounds (I: 3); slew violators 21 to 0 to 0; routes after both rounds 0 violations so the fix stage kept the route stage's database; 0 HB repeaters (I: 5); route stage 58 min (I: 1 h 30 min plus 37 min fix)
+bank_signoff_J,4861002,dht_bank,sign-off,5.8,,5.5,,0,,signoff run -j 3 --record: SIGNOFF PASS 27 passed; skew 75.4 ps; IR 0.212%; 25.46 mW

@@ -19,7 +19,8 @@ the vertical arm, and the top's own cells coloured by unit. Ingress and
 hash sit at the west end of the horizontal arm, the pool logic beside the
 pool SRAMs, and the bus registers at the north and south ends of the
 vertical arm. The partition of run `bank_route_I`, as signed off, is drawn
-in `doc/images/dht_bank_routed.png`.
+in `doc/images/dht_bank_routed.png` (run `bank_route_J`, which replaced
+it, was not drawn).
 
 ## Status
 
@@ -28,16 +29,18 @@ partition `dht_bank` gives **SIGNOFF PASS**; the top does not yet. The
 machine was replaced between sessions, so both levels were built again
 from the committed files, now at 14 threads a run.
 
-* Partition, run `bank_route_I` (commit f9c77ba, fix stage at commit
-  18f89f0; `runs/bank_eco.rst` sections 8 and 9): three ECO rounds in the
-  route stage with wider margins took the flow's setup from -69.3 ps to
-  +15.2 ps and its slew violators from 21 to 0. The routes after the rounds
-  left 12 violations at one SRAM corner; the new fix stage routed the 188
-  nets round them again to none. `signoff run signoff/dht_bank.toml -j 4
-  --record` then gave SIGNOFF PASS (27 passed): setup +6.9 ps at SS, hold
-  +5.0 ps at FF, routing, DRC (in the 40 of 196 windows that it draws),
-  LVS, IR drop 0.212%, clock slew 42.6 ps, no slew or capacitance pin over
-  its limit.
+* Partition, run `bank_route_J` (commit 4861002; `runs/bank_eco.rst`
+  section 10): the route ECO now keeps the HB delay cells for hold repair
+  (`flow/eco/eco_lib.tcl`). From I's global route, two ECO rounds took the
+  flow's setup from -69.3 ps to +8.7 ps and its slew violators from 21 to
+  0; the routes after both rounds ended without a violation, so the fix
+  stage had nothing to do, and the route stage took 58 minutes (I: 1 h
+  30 min and 37 min of fix stage). `signoff run signoff/dht_bank.toml -j 3
+  --record` gave SIGNOFF PASS (27 passed): setup +5.8 ps at SS, hold
+  +5.5 ps at FF, routing, DRC (in the 40 of 196 windows that it draws),
+  LVS, IR drop 0.212%, clock slew 42.6 ps, skew 75.4 ps, 25.46 mW, no slew
+  or capacitance pin over its limit. Run I before it had also passed
+  (setup +6.9 ps, hold +5.0 ps; sections 8 and 9).
 * Top, run `engine_route_G` (commit a08134f; `runs/engine_route.rst`
   sections 15 and 16). A trace of F's worst flat path found 1,640 ps edges
   at the partitions' pool pins: the partition's timing views had no slew
@@ -62,6 +65,12 @@ from the committed files, now at 14 threads a run.
   through the same delay-cell repeater); scan inputs (+9.9 ps) and hold
   at FF into the top (+7.4 ps) now meet. Clock targets (skew 91.9 ps)
   and cell shares pass.
+* Top run `engine_route_H` (commit 6928340) was started from synthesis
+  on J's views, with the delay cells kept for hold repair in the global
+  route stage and the ECO, and with no rule from the tree builder on the
+  gated-clock roots (G's global router spent 140 extra rounds before it
+  dropped that rule on four of them). It had not reached global routing
+  when this README was written; its figures are not here.
 
 The targets against the measured results are listed below. The testbench,
 coverage and mutant figures come from commit 3666b69 (the partition's
@@ -79,11 +88,11 @@ table. The RTL has not changed since commit 3666b69.
 | Line and branch coverage | 90% | lines 100%, branches 99.5% (top) and 99.1% (partition) | `--only coverage` |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19, partition 30 / 20 (with its own partition testbench) | `--only mutants` |
 | Partition cells (3 entries) | about 22,000 (ceiling 44,000) | 31,471 instances with taps, after routing (bank_route_H2; H3's ECO adds about 100 cells, not counted) | `make bank-final` |
-| Partition utilization | 54% | 53.6% (bank_route_I sign-off) | `signoff run signoff/dht_bank.toml` |
+| Partition utilization | 54% | 53.6% (bank_route_I sign-off; J has the same placement) | `signoff run signoff/dht_bank.toml` |
 | Top instances | about 16,000 cells of its own (ceiling 32,000) | 32,176 instances with taps after routing (engine_route_D) | `make engine-final` |
-| Partition setup, SS | met | +6.9 ps (bank_route_I sign-off, SIGNOFF PASS) | `signoff run signoff/dht_bank.toml` |
-| Partition hold, FF | met | +5.0 ps (same) | same |
-| Partition routing, DRC and LVS | clean | 0 route violations after the fix stage, 0 DRC errors in 40 of 196 windows, LVS clean (same) | same |
+| Partition setup, SS | met | +5.8 ps (bank_route_J sign-off, SIGNOFF PASS) | `signoff run signoff/dht_bank.toml` |
+| Partition hold, FF | met | +5.5 ps (same) | same |
+| Partition routing, DRC and LVS | clean | 0 route violations, 0 DRC errors in 40 of 196 windows, LVS clean (same) | same |
 | Partition slew, capacitance, clock slew | within limits | no pin over a limit; clock slew 42.6 ps, within 60 ps (same) | same |
 | Partition IR drop | 0.5% share of 2% | 0.212% (same) | same |
 | Partition gate-level simulation, equivalence | pass | pass (same) | same |
@@ -102,12 +111,11 @@ table. The RTL has not changed since commit 3666b69.
 Open items, each in `signoff/pending` with its figure where sign-off
 judges it:
 
-* The route ECO's `repair_design` takes the HB delay cells as wire
-  repeaters, because the stages from the clock tree on free them for hold
-  repair. They are behind the top's setup miss (-80.7 ps, run G), its
-  slew pins (G: 2, F: 10) and 5 `wire` cells in the partition. The fix
-  (keep the delay cells out of `repair_design`) changes the ECO script of
-  both levels, so both route stages run again.
+* The top's setup miss (-80.7 ps, run G) and its slew pins (G: 2) lie on
+  HB delay cells that the route ECO used as wire repeaters. The ECO and
+  the top's global route stage now keep those cells for hold repair
+  (commit 4861002); the partition's run J shows the effect, the top's
+  run H has not yet reached its route stage.
 * The top's scan inputs: in the slow view a partition's `scan_in` needs
   233.9 ps of setup, and the top's path from the port (500 ps after the
   mean arrival in the functional mode) misses by 31.3 to 53.3 ps. In the
@@ -115,17 +123,17 @@ judges it:
   scan enable is held at 0; a functional-mode false path with a proof,
   or a register stage, is still to be chosen.
 * The top's global route took 1 h 56 min on G (40 min on F), with its
-  overflow round the pool SRAMs' pin sides.
+  overflow round the pool SRAMs' pin sides; run H drops the tree
+  builder's rule on the gated-clock roots, which is to be judged at its
+  global route.
 * The top's next full sign-off must also run drc, ir, power, antenna and
   the function checks.
 * Flat timing on G with I fails on two pool response paths (-61.3 and
   -43.1 ps), on the ECO's delay-cell repeater named above.
-* The partition's routes after the ECO rounds do not end clean at one SRAM
-  corner; the fix stage mends that, but the cause (the new buffers' place
-  next to the SRAM) is not removed.
-* A release run from a clean checkout takes about 2 hours 35 minutes for
-  the partition with its fix stage and, on G, about 4 hours for the top,
-  plus sign-off, at 14 threads: longer than a working session.
+* A release run from a clean checkout takes about 1 hour 20 minutes for
+  the partition (J: 18 minutes to global route, 58 minutes of route
+  stage) and, on G, about 4 hours for the top, plus sign-off, at 14
+  threads: longer than a working session.
 * RTL freeze with the outline, and a full `make signoff` from a clean
   checkout.
 * Two mutants survive at the top. Each is argued, by tracing and by
