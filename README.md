@@ -18,9 +18,9 @@ partitions in a 2x2 array around the central cross, the two pool SRAMs in
 the vertical arm, and the top's own cells coloured by unit. Ingress and
 hash sit at the west end of the horizontal arm, the pool logic beside the
 pool SRAMs, and the bus registers at the north and south ends of the
-vertical arm. The partition of run `bank_route_I`, as signed off, is drawn
-in `doc/images/dht_bank_routed.png` (run `bank_route_J`, which replaced
-it, was not drawn).
+vertical arm. The partition of run `bank_route_J`, as signed off, is drawn
+from its final database in `doc/images/dht_bank_routed.png` by the same
+script (commit 46c8041).
 
 ## Status
 
