@@ -58,3 +58,4 @@ engine_signoff_G,a08134f,dht_engine,sign-off (partial),-80.7,-317.2,9.8,,,,signo
 flat_timing_G,a08134f,both,flat timing,-61.3,,7.4,,,,make own-checks on G with bank_route_I; only two pool response paths fail (-61.3 and -43.1 ps) through an HB1xp67 repeater; scan inputs +9.9 ps; FF hold partition to top +7.4 ps; tap spread 8.8 ps; insertion 544.4 ps; skew 91.9 ps
 bank_route_J,4861002,dht_bank,detailed route and final,8.7,0,5.5,,0,,route ECO with HB delay cells barred outside hold repair; 2 rounds (I: 3); slew violators 21 to 0 to 0; routes after both rounds 0 violations so the fix stage kept the route stage's database; 0 HB repeaters (I: 5); route stage 58 min (I: 1 h 30 min plus 37 min fix)
 bank_signoff_J,4861002,dht_bank,sign-off,5.8,,5.5,,0,,signoff run -j 3 --record: SIGNOFF PASS 27 passed; skew 75.4 ps; IR 0.212%; 25.46 mW
+engine_route_H,6928340,dht_engine,global route,-4.7,-4.7,8.0,0,,,views of bank_route_J; HB delay cells barred outside hold repair; no tree-builder rule on gated-clock roots (-apply_ndr none); global route stage 18 min 44 s (G 1 h 56 min) with 17 extra rounds (G 143); 59 slew pins worst by 1.3 ps; own script on the database -15.9 ps on pool response inputs and scan inputs +2.1 ps; route stage stopped with the session

@@ -65,12 +65,16 @@ from the committed files, now at 14 threads a run.
   through the same delay-cell repeater); scan inputs (+9.9 ps) and hold
   at FF into the top (+7.4 ps) now meet. Clock targets (skew 91.9 ps)
   and cell shares pass.
-* Top run `engine_route_H` (commit 6928340) was started from synthesis
-  on J's views, with the delay cells kept for hold repair in the global
-  route stage and the ECO, and with no rule from the tree builder on the
-  gated-clock roots (G's global router spent 140 extra rounds before it
-  dropped that rule on four of them). It had not reached global routing
-  when this README was written; its figures are not here.
+* Top run `engine_route_H` (commit 6928340; `runs/engine_route.rst`
+  section 17), from synthesis on J's views, with the delay cells kept for
+  hold repair in the global route stage and the ECO, and with no rule
+  from the tree builder on the gated-clock roots (G's global router spent
+  143 extra rounds and dropped that rule on four of them). Synthesis to
+  global route took 29 minutes; the global route stage 18 min 44 s (G:
+  1 h 56 min), with 17 extra rounds and no overflow. The flow's setup
+  after it: -4.66 ps on one pool response input, hold +8.0 ps, 59 slew
+  pins worst by 1.3 ps; the scan inputs meet (+2.1 ps, G: -31.3 ps).
+  Its route stage was stopped with the session and has no result.
 
 The targets against the measured results are listed below. The testbench,
 coverage and mutant figures come from commit 3666b69 (the partition's
@@ -114,26 +118,28 @@ judges it:
 * The top's setup miss (-80.7 ps, run G) and its slew pins (G: 2) lie on
   HB delay cells that the route ECO used as wire repeaters. The ECO and
   the top's global route stage now keep those cells for hold repair
-  (commit 4861002); the partition's run J shows the effect, the top's
-  run H has not yet reached its route stage.
+  (commit 4861002); the partition's run J shows the effect, and the top's
+  run H has to be routed to show it there.
 * The top's scan inputs: in the slow view a partition's `scan_in` needs
-  233.9 ps of setup, and the top's path from the port (500 ps after the
-  mean arrival in the functional mode) misses by 31.3 to 53.3 ps. In the
+  233.9 ps of setup, and G's path from the port (500 ps after the
+  mean arrival in the functional mode) missed by 31.3 to 53.3 ps; H meets
+  them at global route with +2.1 ps, which leaves little for detailed
+  routing. In the
   functional mode these ports reach only scan inputs of flip-flops whose
   scan enable is held at 0; a functional-mode false path with a proof,
   or a register stage, is still to be chosen.
-* The top's global route took 1 h 56 min on G (40 min on F), with its
-  overflow round the pool SRAMs' pin sides; run H drops the tree
-  builder's rule on the gated-clock roots, which is to be judged at its
-  global route.
+* The top's global route took 1 h 56 min on G and 18 min 44 s on H;
+  H's placement differs from G's, so the gain is not proven to come from
+  the tree builder's rules alone.
 * The top's next full sign-off must also run drc, ir, power, antenna and
   the function checks.
 * Flat timing on G with I fails on two pool response paths (-61.3 and
   -43.1 ps), on the ECO's delay-cell repeater named above.
 * A release run from a clean checkout takes about 1 hour 20 minutes for
   the partition (J: 18 minutes to global route, 58 minutes of route
-  stage) and, on G, about 4 hours for the top, plus sign-off, at 14
-  threads: longer than a working session.
+  stage) and, from H's figures and G's route stage, about 2 h 20 min for
+  the top, plus sign-off, at 14 threads. That fits a session but has
+  not been run.
 * RTL freeze with the outline, and a full `make signoff` from a clean
   checkout.
 * Two mutants survive at the top. Each is argued, by tracing and by
