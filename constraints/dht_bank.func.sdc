@@ -53,15 +53,24 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 # -----------------------------------------------------------------------------
 # Partition budgets, from the mean clock arrival
 # -----------------------------------------------------------------------------
-# An input may change 60 ps before the mean arrival here: 20 ps of tap
-# spread and 5% early and late on about 400 ps of clock path that the two
-# ends do not share, at FF. The sender's outputs change no earlier than its
-# own mean, so hold on a boundary path is repaired at the receiving end.
+# An input changes no earlier than 30 ps after the mean arrival here. Every
+# input comes from a register at the top or in another partition, clocked
+# at its own level's mean arrival, with the top's wire in between. On the
+# earlier budget of -60 ps (tap spread and 5% OCV, no clock-to-output and
+# no wire), the partition put about 140 ps of hold delay at FF behind each
+# pool response input, 400 ps at SS, and the first detailed route of top
+# run engine_route_H missed setup on those inputs by up to 79.4 ps. At its
+# fast corner the same route delivered the pool response input with the
+# shortest path (one inverter behind a pool read register) 45 ps after the
+# mean, and each of eight input classes kept at least 159 ps of hold slack
+# at the partition pins. The top's sign-off holds every input to the fast
+# view's hold constraints, and the top's hold repair adds delay on its own
+# side wherever a path is shorter.
 set outside [at_mean_arrival clk]
 set inputs  [lsearch -all -inline -not -exact [all_inputs -no_clocks] [get_ports scan_en]]
 
 set_input_delay  {*}$outside -max  700 $inputs
-set_input_delay  {*}$outside -min  -60 $inputs
+set_input_delay  {*}$outside -min   30 $inputs
 set_output_delay {*}$outside -max  800 [all_outputs]
 set_output_delay {*}$outside -min    0 [all_outputs]
 

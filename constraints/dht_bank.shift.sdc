@@ -45,6 +45,7 @@ set_timing_derate -late  1.10 -cell_delay [get_lib_cells */fakeram_256x128]
 set outside [at_mean_arrival clk]
 
 set_input_delay  {*}$outside -max 3500 [all_inputs -no_clocks]
-set_input_delay  {*}$outside -min  -60 [all_inputs -no_clocks]
+# The functional mode's minimum, for the same reason (dht_bank.func.sdc)
+set_input_delay  {*}$outside -min   30 [all_inputs -no_clocks]
 set_output_delay {*}$outside -max 3500 [all_outputs]
 set_output_delay {*}$outside -min    0 [all_outputs]

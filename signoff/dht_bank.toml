@@ -42,20 +42,22 @@ reason = "the flow swaps in scan flops after synthesis and stitches the chains a
 # -----------------------------------------------------------------------------
 # Partition budgets, from the mean clock arrival
 # -----------------------------------------------------------------------------
-# Inputs arrive from a register at the top or in a neighbour. The minimum
-# covers the tap spread and OCV on the clock path that the two ends do not
-# share, so hold on every incoming path is repaired inside this partition.
+# Inputs arrive from a register at the top or in a neighbour, clocked at its
+# own level's mean arrival, with the top's wire in between. The minimum is
+# the first 30 ps of that delay; the top's sign-off holds each incoming path
+# to the fast view's hold constraints and repairs the rest on its side
+# (constraints/dht_bank.func.sdc).
 [[timing.port]]
 name      = ["*"]
 modes     = ["func"]
-input_ns  = [-0.060, 0.700]
+input_ns  = [0.030, 0.700]
 output_ns = [0.0, 0.800]
 
 # Scan shift: the top's 3.0 ns at its own ports plus the wire across the top
 [[timing.port]]
 name      = ["*"]
 modes     = ["shift"]
-input_ns  = [-0.060, 3.500]
+input_ns  = [0.030, 3.500]
 output_ns = [0.0, 3.500]
 
 [[timing.port]]
