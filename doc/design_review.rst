@@ -295,10 +295,16 @@ records hold the figures.
      - A minimum input budget of -100 ps on about 900 partition inputs took
        6,392 hold buffers, 14% of the cell area, against the 8% limit.
      - high
-     - The budget is -60 ps: 20 ps of tap spread and 5% OCV on about 400 ps
-       of unshared clock path at FF. Flat timing across both levels checks
-       that it holds in all four placements.
-     - partition clock-tree runs, flat timing
+     - The budget was -60 ps: 20 ps of tap spread and 5% OCV on about
+       400 ps of unshared clock path at FF. It put about 400 ps of SS delay
+       behind each pool response input, and top run engine_route_H missed
+       setup there by up to 79.4 ps after its first detailed route, which
+       delivered every input at least 45 ps after the mean at FF. The
+       budget is now +30 ps, and the top repairs the rest of the boundary
+       hold on its side (plan, section 6). Flat timing across both levels
+       checks that it holds in all four placements.
+     - partition clock-tree runs, flat timing; runs bank_route_K and
+       engine_route_I
    * - I4
      - Clock and repair buffers that the tools drop over the SRAM row are
        legalized into the nearest row, which lies in the east column behind

@@ -447,8 +447,7 @@ Each flow run takes 14 of the machine's 15 cores, and the fix stage 4. The
 two levels run one after the other, because the top needs the partition's
 final views; at 8 threads each level's route stage took about 2 hours.
 
-Ring links and partition-to-top paths run between different taps and are
-hold-critical under 5% OCV. Hold buffers sit at the receiving end. Port
+Ring links and partition-to-top paths run between different taps. Port
 budgets at both levels count from the mean clock arrival at that level's
 registers, so the clock latency cancels on port paths as long as the port
 registers lie near the mean. The partition budgets are listed below.
@@ -456,14 +455,30 @@ registers lie near the mean. The partition budgets are listed below.
 =========  =======  =======  ==================================================
 Port       Minimum  Maximum  Basis
 =========  =======  =======  ==================================================
-input      -60 ps   700 ps   20 ps tap spread and 5% OCV on about 400 ps of
-                             unshared clock path at FF
+input      +30 ps   700 ps   every input comes from a register clocked at its
+                             own level's mean arrival, with the top's wire in
+                             between; the top repairs the rest of the hold
+                             delay on its side
 output     0 ps     800 ps   the sender's outputs change no earlier than its
                              own mean arrival
 =========  =======  =======  ==================================================
 
 A first minimum input budget of -100 ps took 6,392 hold buffers, 14% of the
-partition's cell area (design review row I3).
+partition's cell area (design review row I3). The second, -60 ps, counted
+20 ps of tap spread and 5% OCV on about 400 ps of unshared clock path at
+FF, with no clock-to-output and no wire, so that every hold buffer of a
+boundary path stood inside the partition. It put about 140 ps of hold
+delay at FF behind each pool response input, which is about 400 ps at SS,
+and the first detailed route of top run engine_route_H missed setup on
+those inputs by up to 79.4 ps. At the fast corner that route delivered the
+pool response input with the shortest path, one inverter behind a pool
+read register, 45 ps after the partition's mean arrival, and the pins of
+eight input classes kept at least 159 ps of hold slack (read from the
+route by a script, ``runs/engine_route.rst`` section 18). The budget is
+now +30 ps. The top's sign-off holds every boundary path to the fast
+view's hold constraints, and the top's hold repair, which sees the whole
+path, adds delay on the top's side where one is shorter. Flat timing
+across both levels checks the result in all four placements.
 
 7. Power grid and IR drop
 =========================
