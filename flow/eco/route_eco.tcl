@@ -30,7 +30,12 @@ foreach var {ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN} {
 # -----------------------------------------------------------------------------
 # The SPEF is read for each corner of the session, because one read_spef
 # applies it to the first corner only.
-proc eco_read_spef {spef} {
+proc eco_extract {odb spef} {
+  orfs_write_db $odb
+  set ::env(ECO_EXTRACT_ODB) $odb
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  exec [info nameofexecutable] -no_init -no_splash -exit \
+    [file join $::eco_dir extract.tcl] >@ stdout 2>@ stderr
   set scenes [sta::scenes]
   if {[llength $scenes] > 1} {
     foreach scene $scenes {
@@ -39,16 +44,6 @@ proc eco_read_spef {spef} {
   } else {
     read_spef $spef
   }
-  set ::eco_spef $spef
-}
-
-proc eco_extract {odb spef} {
-  orfs_write_db $odb
-  set ::env(ECO_EXTRACT_ODB) $odb
-  set ::env(ECO_EXTRACT_SPEF) $spef
-  exec [info nameofexecutable] -no_init -no_splash -exit \
-    [file join $::eco_dir extract.tcl] >@ stdout 2>@ stderr
-  eco_read_spef $spef
 }
 
 # Worst setup and hold slack and the slew and capacitance violator counts,
@@ -185,19 +180,6 @@ proc eco_round {round} {
   }
 
   global_route -start_incremental
-
-  # Parasitics for the nets that repair makes or changes. With the SPEF
-  # alone the repair has none for them and uses wire load models
-  # (EST-0027), which in ASAP7 carry no wire: in run engine_route_H, ECO
-  # round 1 put a BUFx2 on a 30.3 fF wire and its worst path (-73.3 ps) ran
-  # through it. The estimate from the incremental global route sets the
-  # repair's source of parasitics for changed nets, and the SPEF read again
-  # over it keeps the extracted values on every other net. On the
-  # partition's first route of run bank_route_J, in a scratch session, the
-  # slack read from the SPEF was the same before and after (-69.3 ps), and
-  # the global-route estimate alone read -4.3 ps.
-  estimate_parasitics -global_routing
-  eco_read_spef $::eco_spef
 
   if {$round == 1} {
     eco_clock_pins
