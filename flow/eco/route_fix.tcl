@@ -138,6 +138,31 @@ foreach name [dict keys $named] {
   }
 }
 
+# Every other signal net of a standard cell that one of those nets reaches.
+# With such a net kept, the router looked for new access points on the
+# cell and found none on the kept pin: the first fix stage of run
+# bank_route_K stopped with DRT-1231 on u_inflight/g_entry[2].copy[203]
+# D after removing the wires of 432 nets. Clock nets and macro pins stay
+# as they are.
+set reached [dict create]
+dict for {name net} $dirty {
+  foreach iterm [$net getITerms] {
+    set inst [$iterm getInst]
+    if {[[$inst getMaster] isBlock]} continue
+    foreach other [$inst getITerms] {
+      set other_net [$other getNet]
+      if {$other_net eq "NULL"} continue
+      if {[$other_net getSigType] in {POWER GROUND CLOCK}} continue
+      set other_name [$other_net getName]
+      if {![dict exists $dirty $other_name]} {
+        dict set reached $other_name $other_net
+      }
+    }
+  }
+}
+utl::info FLW 988 "Route fix: [dict size $dirty] nets near the violations, [dict size $reached] more on their cells."
+set dirty [dict merge $dirty $reached]
+
 # -----------------------------------------------------------------------------
 # Route again
 # -----------------------------------------------------------------------------
