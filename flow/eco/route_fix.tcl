@@ -183,7 +183,57 @@ foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
     lappend route_args $flag $::env($var)
   }
 }
-detailed_route {*}$route_args
+# A pin that the router finds no access point for stops it (DRT-1231). The
+# second fix stage of run bank_route_K stopped so on the D pin of
+# u_inflight/g_entry[2].copy[203], away from the violations, after its own
+# net and 2,100 others had lost their wires. Each such pin gets every wire
+# within ROUTE_FIX_MARGIN um of its cell removed, and the route runs again,
+# up to four times. The router's messages are copied to a file of this
+# stage so that the pins can be read back.
+set route_log $::env(LOG_DIR)/5_4_route_fix_drt.log
+set handled {}
+for {set attempt 1} {1} {incr attempt} {
+  if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} route_error]} {
+    break
+  }
+  set channel [open $route_log]
+  set text [read $channel]
+  close $channel
+  set pins {}
+  foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+    if {$pin ni $handled && $pin ni $pins} {
+      lappend pins $pin
+    }
+  }
+  if {[llength $pins] == 0 || $attempt >= 4} {
+    utl::error FLW 989 "Route fix: the router stopped ($route_error) with no new pin to clear, attempt $attempt."
+  }
+  set cell_boxes {}
+  foreach pin $pins {
+    lappend handled $pin
+    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+    set inst [$block findInst $inst_name]
+    if {$inst eq "NULL"} {
+      utl::error FLW 979 "Route fix: cell $inst_name of pin $pin is not in the database."
+    }
+    set box [$inst getBBox]
+    lappend cell_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+  }
+  set cleared [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire eq "NULL"} continue
+    if {[wire_near $wire $cell_boxes]} {
+      dict set cleared [$net getName] $net
+    }
+  }
+  global_route -start_incremental
+  set removed [eco_destroy_wires $cleared]
+  global_route -end_incremental -allow_congestion
+  utl::warn FLW 978 "Route fix: no access point on [join $pins {, }]; wires of $removed nets round their cells removed, route attempt [expr {$attempt + 1}]."
+}
 
 set channel [open $::env(REPORTS_DIR)/5_fix_drc.rpt]
 set left [regexp -all -line {^violation type:} [read $channel]]
