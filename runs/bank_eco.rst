@@ -409,3 +409,52 @@ cell area       4,248.3 um2
 
 The views were written again from J (``make bank-abstract``); the top's
 run engine_route_H reads them.
+
+11. Run bank_route_K: the +30 ps input minimum
+==============================================
+
+Commit 7eacf6f raised the partition's minimum input budget from -60 ps to
++30 ps after the mean arrival (``runs/engine_route.rst`` section 18, plan
+section 6). The SDC is an input of synthesis, so ``make bank-final
+bank-abstract`` ran the partition from synthesis, at 14 threads.
+
+* Synthesis to global route: 16:32 to 16:53 UTC. The tree stage inserted
+  1,142 hold buffers; the flow read setup +14.5 ps and hold +0.05 ps after
+  global routing, with 4,117.3 um2 of standard-cell area.
+* First try of the route stage (commit fb47ab6): the route ECO then read
+  global-route parasitics into each round. After the first route it
+  added a clock-pin buffer, and ``repair_design`` stopped with
+  ``[ERROR EST-0104] inconsistent parasitics state``. Commit 1372917 took
+  that change back (section 18 of the top's record names the reason for
+  it; a scratch session with the edit ahead of the incremental global
+  route stopped at the estimate with EST-0005 instead).
+* Second try, from the saved global route (17:27 UTC). The first route
+  ended clean; the ECO read:
+
+.. code-block:: text
+
+   [INFO FLW-0960] ECO before: setup WNS -79.4 ps, TNS -3223.9 ps, hold WNS 1.7 ps, slew violators 23, capacitance violators 0
+   [INFO FLW-0961] ECO round 1: 79 cells added or resized.
+   [INFO FLW-0962] ECO round 1: 183 nets touched, wires of 135 removed.
+   [INFO FLW-0960] ECO after round 1: setup WNS -13.5 ps, TNS -17.2 ps, hold WNS 0.8 ps, slew violators 1, capacitance violators 0
+   [INFO FLW-0961] ECO round 2: 18 cells added or resized.
+   [INFO FLW-0962] ECO round 2: 39 nets touched, wires of 0 removed.
+   [INFO FLW-0960] ECO after round 2: setup WNS 10.6 ps, TNS 0.0 ps, hold WNS 5.3 ps, slew violators 1, capacitance violators 0
+   [INFO FLW-0961] ECO round 3: 6 cells added or resized.
+   [INFO FLW-0960] ECO after: setup WNS 14.9 ps, TNS 0.0 ps, hold WNS 5.4 ps, slew violators 0, capacitance violators 0
+
+  The routes after the rounds did not end clean: 94, 185 and 263
+  violations at the stage's end iteration, all but six of the last 263 in
+  a spot at x = 83 to 85 um, y = 50 to 53 um, at an SRAM corner (shorts,
+  end-of-line keep-outs and spacing on M2 to M4), as in runs H2 to I.
+* Fix stage, first try: it removed the wires of 432 nets near the 263
+  violations and stopped with ``[ERROR DRT-1231] Pin
+  u_inflight/g_entry\[2\].copy\[203\]$_DFF_P_/D does not have access
+  point``, a register at x = 91.5 um, y = 34.0 um, away from the spot.
+* Second try (commit 3942410): it also removed the wires of the other
+  signal nets of every standard cell that those nets reach (1,669 more)
+  and stopped on the same pin.
+* Third try (commit 3eae1c7): on DRT-1231 the stage removes every wire
+  within the margin of the named pin's cell and routes again, up to four
+  attempts. The first attempt stopped on the same pin; the second removed
+  the wires of 93 nets round that cell and went on at 4 threads.

@@ -25,56 +25,38 @@ script (commit 46c8041).
 ## Status
 
 The design is **not signed off**, and the RTL is **not frozen**. The
-partition `dht_bank` gives **SIGNOFF PASS**; the top does not yet. The
-machine was replaced between sessions, so both levels were built again
-from the committed files, now at 14 threads a run.
+partition's last signed-off build, run `bank_route_J` (commit 4861002),
+gives **SIGNOFF PASS**; it was built on the earlier input budget and is
+being replaced. The top does not pass yet. Every run used 14 threads.
 
-* Partition, run `bank_route_J` (commit 4861002; `runs/bank_eco.rst`
-  section 10): the route ECO now keeps the HB delay cells for hold repair
-  (`flow/eco/eco_lib.tcl`). From I's global route, two ECO rounds took the
-  flow's setup from -69.3 ps to +8.7 ps and its slew violators from 21 to
-  0; the routes after both rounds ended without a violation, so the fix
-  stage had nothing to do, and the route stage took 58 minutes (I: 1 h
-  30 min and 37 min of fix stage). `signoff run signoff/dht_bank.toml -j 3
-  --record` gave SIGNOFF PASS (27 passed): setup +5.8 ps at SS, hold
-  +5.5 ps at FF, routing, DRC (in the 40 of 196 windows that it draws),
-  LVS, IR drop 0.212%, clock slew 42.6 ps, skew 75.4 ps, 25.46 mW, no slew
-  or capacitance pin over its limit. Run I before it had also passed
-  (setup +6.9 ps, hold +5.0 ps; sections 8 and 9).
-* Top, run `engine_route_G` (commit a08134f; `runs/engine_route.rst`
-  sections 15 and 16). A trace of F's worst flat path found 1,640 ps edges
-  at the partitions' pool pins: the partition's timing views had no slew
-  limit on their inputs and single-valued constraints written with a
-  15 ps edge. The views now carry the kit's 320 ps limit on every input,
-  and the slow and typical views are written at it. G, built from
-  synthesis under make on those views, placed 2,794 buffers on the
-  partitions' inputs, routed without overflow (global route 1 h 56 min),
-  and ended its route stage's ECO at setup -80.7 ps with 2 slew pins.
-  Its worst paths run through `HB1xp67` delay cells that the ECO's
-  `repair_design` placed as wire repeaters (the stages from the clock
-  tree on free the delay cells for hold repair); F's 10 slew pins had
-  the same cause.
-* A partial sign-off of G (drc, ir, power, antenna and the function
-  checks left out for time): SIGNOFF FAIL, 16 passed. Slack fails (setup
-  -80.7 ps at SS on 5 endpoints, hold +9.8 ps at FF), 2 slew pins at SS
-  (worst 427.3 ps); clocks, LVS, routing and levels pass. The last full
-  top sign-off on record is run `engine_route_E`'s (SIGNOFF FAIL, 24
-  passed; section 13).
-* Own checks on G with I (`runs/own_checks.rst` section 11): flat timing
-  fails on two pool response paths only (-61.3 and -43.1 ps at SS, both
-  through the same delay-cell repeater); scan inputs (+9.9 ps) and hold
-  at FF into the top (+7.4 ps) now meet. Clock targets (skew 91.9 ps)
-  and cell shares pass.
-* Top run `engine_route_H` (commit 6928340; `runs/engine_route.rst`
-  section 17), from synthesis on J's views, with the delay cells kept for
-  hold repair in the global route stage and the ECO, and with no rule
-  from the tree builder on the gated-clock roots (G's global router spent
-  143 extra rounds and dropped that rule on four of them). Synthesis to
-  global route took 29 minutes; the global route stage 18 min 44 s (G:
-  1 h 56 min), with 17 extra rounds and no overflow. The flow's setup
-  after it: -4.66 ps on one pool response input, hold +8.0 ps, 59 slew
-  pins worst by 1.3 ps; the scan inputs meet (+2.1 ps, G: -31.3 ps).
-  Its route stage was stopped with the session and has no result.
+* Top run `engine_route_H` (views of J; `runs/engine_route.rst`
+  sections 17 and 18): its first detailed route ended clean, and the
+  route ECO read setup -79.4 ps, then -73.3 and -54.2 ps after two rounds,
+  all on the partitions' pool response inputs. The route stage was stopped
+  in round 3, so H has no final database. Two causes were read from it:
+  * The partition's minimum input budget of -60 ps put about 140 ps of
+    hold delay at FF behind each input, about 400 ps at SS, while the top
+    delivered every input at least 45 ps after the mean arrival at FF.
+    The budget is now **+30 ps** (commit 7eacf6f; plan section 6, review
+    row I3); the top's sign-off holds each boundary path to the fast
+    view's hold constraints, and the top repairs the rest on its side.
+    Views written in a scratch session from the partition's new run after
+    one ECO round, read against H's first route, took the worst pool
+    response input from -79.4 to +96.0 ps and the scan inputs to
+    +124.0 ps, with +65.3 ps of hold at the partition pins at FF.
+  * The ECO's repair has no parasitics for the nets that it makes and
+    treats them as wire-free (EST-0027); a change to give it global-route
+    estimates stopped the partition's run (EST-0104) and was taken back.
+* Partition run `bank_route_K` (`runs/bank_eco.rst` section 11), on the
+  new budget, from synthesis: 1,142 hold buffers in the tree stage, setup
+  +14.5 ps after global routing. The route ECO ended at setup +14.9 ps,
+  hold +5.4 ps, no slew pin, but its last route left 263 violations at one
+  SRAM corner. The fix stage stopped twice on a pin without an access
+  point (DRT-1231) and now clears the wires round such a cell and routes
+  again (commit 3eae1c7). Its third try was still routing when this
+  session landed; K has no final database, views or sign-off yet.
+* The top on the new budget (run `engine_route_I`) has not started; it
+  needs K's final views.
 
 The targets against the measured results are listed below. The testbench,
 coverage and mutant figures come from commit 3666b69 (the partition's
@@ -115,31 +97,29 @@ table. The RTL has not changed since commit 3666b69.
 Open items, each in `signoff/pending` with its figure where sign-off
 judges it:
 
-* The top's setup miss (-80.7 ps, run G) and its slew pins (G: 2) lie on
-  HB delay cells that the route ECO used as wire repeaters. The ECO and
-  the top's global route stage now keep those cells for hold repair
-  (commit 4861002); the partition's run J shows the effect, and the top's
-  run H has to be routed to show it there.
-* The top's scan inputs: in the slow view a partition's `scan_in` needs
-  233.9 ps of setup, and G's path from the port (500 ps after the
-  mean arrival in the functional mode) missed by 31.3 to 53.3 ps; H meets
-  them at global route with +2.1 ps, which leaves little for detailed
-  routing. In the
-  functional mode these ports reach only scan inputs of flip-flops whose
-  scan enable is held at 0; a functional-mode false path with a proof,
-  or a register stage, is still to be chosen.
-* The top's global route took 1 h 56 min on G and 18 min 44 s on H;
-  H's placement differs from G's, so the gain is not proven to come from
-  the tree builder's rules alone.
-* The top's next full sign-off must also run drc, ir, power, antenna and
-  the function checks.
-* Flat timing on G with I fails on two pool response paths (-61.3 and
-  -43.1 ps), on the ECO's delay-cell repeater named above.
-* A release run from a clean checkout takes about 1 hour 20 minutes for
-  the partition (J: 18 minutes to global route, 58 minutes of route
-  stage) and, from H's figures and G's route stage, about 2 h 20 min for
-  the top, plus sign-off, at 14 threads. That fits a session but has
-  not been run.
+* Partition run K: the fix stage, final stage, views and sign-off. Its
+  hold-buffer share, utilization and cell area on the new budget are not
+  read yet.
+* Top run I on K's views: route, sign-off (with drc, ir, power, antenna
+  and the function checks) and the own checks. The pending rows of the
+  top (slack, electrical, flat timing) still hold run G's figures; they
+  were not judged again, since no top run has ended since G.
+* The route ECO gives the nets that its repair makes no parasitics
+  (EST-0027, wire load models with no wire in ASAP7), so its buffers on
+  long wires are judged by their pins alone. A global-route estimate read
+  into each round stopped on the round's clock-pin buffer (EST-0104); no
+  working order has been found.
+* Global-route parasitics read 51 to 65 ps more optimistic than the
+  extraction after routing on the failing paths at both levels (H's pool
+  response input: +9.7 against -41.7 ps; J's first route: -4.3 against
+  -69.3 ps), so repair before routing aims at the wrong figure. This was
+  read, not mended.
+* The partition's ECO rounds jam at SRAM corners (runs H2 to I, and K at
+  x = 83 to 85 um, y = 50 to 53 um), which the fix stage has to clear.
+* A release run from a clean checkout takes about 3 to 4 hours of flow
+  at 14 threads plus sign-off, from J's, K's and H's stage times. It has not
+  been run; a clean `make signoff` was started early in this session and
+  stopped when the partition's inputs changed.
 * RTL freeze with the outline, and a full `make signoff` from a clean
   checkout.
 * Two mutants survive at the top. Each is argued, by tracing and by
