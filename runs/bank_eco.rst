@@ -458,3 +458,17 @@ bank-abstract`` ran the partition from synthesis, at 14 threads.
   within the margin of the named pin's cell and routes again, up to four
   attempts. The first attempt stopped on the same pin; the second removed
   the wires of 93 nets round that cell and went on at 4 threads.
+
+  The second attempt ran 15 iterations at 4 threads (20:09 to 21:15 UTC):
+  17,059 violations after the first, 86 at the end, all at x = 84 to
+  85 um, y = 50 to 52 um (45 shorts, 21 end-of-line keep-outs, 10 metal
+  spacing): ``[WARNING FLW-0987] Route fix: 86 violations left after the
+  route; sign-off judges them.`` The spot is the lower left corner of the
+  SRAM ``g_subbank[1].u_subbank/u_sram_low`` (x = 84.864 um, y = 52.848 um),
+  on its pin edge. In the 5 um square round it the route stage's database
+  holds 71 standard cells, 38 of them buffers (read by a script). Runs H2
+  to I jammed at the lower right corner of the same SRAM. The final
+  stage, the views and sign-off of K had not run when the session landed,
+  and with these violations K cannot pass; the cells at that corner need
+  room before the route (a keep-out or padding round the SRAM corners),
+  which is the next change.

@@ -53,8 +53,12 @@ being replaced. The top does not pass yet. Every run used 14 threads.
   hold +5.4 ps, no slew pin, but its last route left 263 violations at one
   SRAM corner. The fix stage stopped twice on a pin without an access
   point (DRT-1231) and now clears the wires round such a cell and routes
-  again (commit 3eae1c7). Its third try was still routing when this
-  session landed; K has no final database, views or sign-off yet.
+  again (commit 3eae1c7). Its third try routed 2,194 nets again and ended
+  with 86 violations, all at the lower left corner of the SRAM
+  `g_subbank[1].u_subbank/u_sram_low`, on its pin edge, where 38 buffers
+  stand in a 5 um square; runs H2 to I jammed at the other lower corner of
+  that SRAM. K has no final database, views or sign-off, and cannot pass
+  with those violations.
 * The top on the new budget (run `engine_route_I`) has not started; it
   needs K's final views.
 
@@ -97,9 +101,9 @@ table. The RTL has not changed since commit 3666b69.
 Open items, each in `signoff/pending` with its figure where sign-off
 judges it:
 
-* Partition run K: the fix stage, final stage, views and sign-off. Its
-  hold-buffer share, utilization and cell area on the new budget are not
-  read yet.
+* Partition run K: 86 route violations at one SRAM corner, then the
+  final stage, views and sign-off. Its hold-buffer share, utilization and
+  cell area on the new budget are not read yet.
 * Top run I on K's views: route, sign-off (with drc, ir, power, antenna
   and the function checks) and the own checks. The pending rows of the
   top (slack, electrical, flat timing) still hold run G's figures; they
@@ -115,7 +119,9 @@ judges it:
   -69.3 ps), so repair before routing aims at the wrong figure. This was
   read, not mended.
 * The partition's ECO rounds jam at SRAM corners (runs H2 to I, and K at
-  x = 83 to 85 um, y = 50 to 53 um), which the fix stage has to clear.
+  x = 83 to 85 um, y = 50 to 53 um); K's fix stage left 86 violations
+  there. The cells at the SRAMs' lower corners need room before the
+  route; this is the next change.
 * A release run from a clean checkout takes about 3 to 4 hours of flow
   at 14 threads plus sign-off, from J's, K's and H's stage times. It has not
   been run; a clean `make signoff` was started early in this session and
