@@ -468,7 +468,11 @@ bank-abstract`` ran the partition from synthesis, at 14 threads.
   on its pin edge. In the 5 um square round it the route stage's database
   holds 71 standard cells, 38 of them buffers (read by a script). Runs H2
   to I jammed at the lower right corner of the same SRAM. The final
-  stage, the views and sign-off of K had not run when the session landed,
-  and with these violations K cannot pass; the cells at that corner need
-  room before the route (a keep-out or padding round the SRAM corners),
-  which is the next change.
+  stage and the views followed under make (final report: setup +6.2 ps,
+  hold +4.7 ps, 4,123.0 um2 of standard cells against J's 4,248.3,
+  utilization 52.7% against 53.6%, 29,838 standard cells). Sign-off of K
+  and the top on its views were started by the run script and stopped
+  within minutes at landing, so they have no result. With these
+  violations K cannot pass; the cells at that corner need room before the
+  route (a keep-out or padding round the SRAM corners), which is the next
+  change.

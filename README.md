@@ -57,7 +57,9 @@ being replaced. The top does not pass yet. Every run used 14 threads.
   with 86 violations, all at the lower left corner of the SRAM
   `g_subbank[1].u_subbank/u_sram_low`, on its pin edge, where 38 buffers
   stand in a 5 um square; runs H2 to I jammed at the other lower corner of
-  that SRAM. K has no final database, views or sign-off, and cannot pass
+  that SRAM. K's final stage (setup +6.2 ps, hold +4.7 ps in the flow's
+  report; 4,123.0 um2 of standard cells against J's 4,248.3, utilization
+  52.7%) and views were written, but not signed off, and K cannot pass
   with those violations.
 * The top on the new budget (run `engine_route_I`) has not started; it
   needs K's final views.
@@ -101,9 +103,8 @@ table. The RTL has not changed since commit 3666b69.
 Open items, each in `signoff/pending` with its figure where sign-off
 judges it:
 
-* Partition run K: 86 route violations at one SRAM corner, then the
-  final stage, views and sign-off. Its hold-buffer share, utilization and
-  cell area on the new budget are not read yet.
+* Partition run K: 86 route violations at one SRAM corner, and its
+  sign-off. Its hold-buffer share on the new budget is not read yet.
 * Top run I on K's views: route, sign-off (with drc, ir, power, antenna
   and the function checks) and the own checks. The pending rows of the
   top (slack, electrical, flat timing) still hold run G's figures; they
