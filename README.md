@@ -61,8 +61,9 @@ being replaced. The top does not pass yet. Every run used 14 threads.
   report; 4,123.0 um2 of standard cells against J's 4,248.3, utilization
   52.7%) and views were written, but not signed off, and K cannot pass
   with those violations.
-* The top on the new budget (run `engine_route_I`) has not started; it
-  needs K's final views.
+* The top on the new budget (run `engine_route_I`) was started by the
+  run script on K's views and stopped in placement at landing; it has no
+  result.
 
 The targets against the measured results are listed below. The testbench,
 coverage and mutant figures come from commit 3666b69 (the partition's
