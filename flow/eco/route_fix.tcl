@@ -15,9 +15,20 @@
 # box round each violation, and routes those nets again. Every other wire
 # stays as it is. With no violation in the report, the database is written
 # unchanged.
+#
+# With ROUTE_FIX_WHOLE set, the stage routes every net again instead, from
+# a fresh global route with the level's own settings, as the route stage's
+# first route does. Run bank_route_K's ECO rounds jammed one SRAM corner,
+# where 38 buffers stand in a 5 um square. There, rerouting the 2,194 nets
+# round the violations left 86 of them, unchanged over the last five
+# iterations. Moving the cells out first sent 86 nets round detours of
+# more than 100 um (commit e2b3515). Routed whole from a fresh global
+# route, the same database was clean after 9 iterations at 8 threads
+# (runs/bank_eco.rst, section 14).
 
 source $::env(SCRIPTS_DIR)/load.tcl
-source [file join [file dirname [file normalize [info script]]] eco_lib.tcl]
+set ::fix_dir [file dirname [file normalize [info script]]]
+source [file join $::fix_dir eco_lib.tcl]
 load_design $::env(ROUTE_FIX_INPUT) 5_route.sdc
 set block [ord::get_db_block]
 set dbu [$block getDbUnitsPerMicron]
@@ -167,10 +178,35 @@ set dirty [dict merge $dirty $reached]
 # Route again
 # -----------------------------------------------------------------------------
 remove_fillers
-global_route -start_incremental
-set destroyed [eco_destroy_wires $dirty]
-global_route -end_incremental -allow_congestion
-utl::info FLW 986 "Route fix: wires of $destroyed nets removed, [dict size $named] named in the report."
+if {[info exists ::env(ROUTE_FIX_WHOLE)] && $::env(ROUTE_FIX_WHOLE)} {
+  set destroyed 0
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set wire [$net getWire]
+    if {$wire ne "NULL"} {
+      odb::dbWire_destroy $wire
+      incr destroyed
+    }
+  }
+  if {[info exists ::env(PRE_GLOBAL_ROUTE_TCL)] && $::env(PRE_GLOBAL_ROUTE_TCL) ne ""} {
+    source $::env(PRE_GLOBAL_ROUTE_TCL)
+  }
+  global_route {*}$::env(GLOBAL_ROUTE_ARGS)
+  utl::info FLW 976 "Route fix: wires of all $destroyed nets removed and routed again from a new global route, [dict size $named] nets named in the report."
+} else {
+  global_route -start_incremental
+  set destroyed [eco_destroy_wires $dirty]
+  global_route -end_incremental -allow_congestion
+  utl::info FLW 986 "Route fix: wires of $destroyed nets removed, [dict size $named] named in the report."
+}
+
+# The level's global route hook may wrap global_route so that incremental
+# calls do nothing; the retries below need them, so they call the command
+# under it.
+set incremental_route global_route
+if {[llength [info commands ::flow_global_route]]} {
+  set incremental_route ::flow_global_route
+}
 
 # The route stage's own arguments (detail_route.tcl of the flow)
 set route_args [list -output_drc $::env(REPORTS_DIR)/5_fix_drc.rpt \
@@ -189,55 +225,211 @@ foreach {var flag} {dbProcessNode -db_process_node OR_SEED -or_seed OR_K -or_k
 # net and 2,100 others had lost their wires. Each such pin gets every wire
 # within ROUTE_FIX_MARGIN um of its cell removed, and the route runs again,
 # up to four times. The router's messages are copied to a file of this
-# stage so that the pins can be read back.
-set route_log $::env(LOG_DIR)/5_4_route_fix_drt.log
-set handled {}
-for {set attempt 1} {1} {incr attempt} {
-  if {![catch {tee -file $route_log [list detailed_route {*}$route_args]} route_error]} {
-    break
+# stage so that the pins can be read back. Returns the number of
+# violations that the router's report lists at the end.
+proc fix_detailed_route {drc_report route_log} {
+  global block margin incremental_route
+  set call_args $::route_args
+  lset call_args [expr {[lsearch -exact $call_args -output_drc] + 1}] $drc_report
+  set handled {}
+  for {set attempt 1} {1} {incr attempt} {
+    if {![catch {tee -file $route_log [list detailed_route {*}$call_args]} route_error]} {
+      break
+    }
+    set channel [open $route_log]
+    set text [read $channel]
+    close $channel
+    set pins {}
+    foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
+      if {$pin ni $handled && $pin ni $pins} {
+        lappend pins $pin
+      }
+    }
+    if {[llength $pins] == 0 || $attempt >= 4} {
+      utl::error FLW 989 "Route fix: the router stopped ($route_error) with no new pin to clear, attempt $attempt."
+    }
+    set cell_boxes {}
+    foreach pin $pins {
+      lappend handled $pin
+      set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
+      set inst [$block findInst $inst_name]
+      if {$inst eq "NULL"} {
+        utl::error FLW 979 "Route fix: cell $inst_name of pin $pin is not in the database."
+      }
+      set box [$inst getBBox]
+      lappend cell_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
+                               [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
+    }
+    set cleared [dict create]
+    foreach net [$block getNets] {
+      if {[$net getSigType] in {POWER GROUND}} continue
+      set wire [$net getWire]
+      if {$wire eq "NULL"} continue
+      if {[wire_near $wire $cell_boxes]} {
+        dict set cleared [$net getName] $net
+      }
+    }
+    $incremental_route -start_incremental
+    set removed [eco_destroy_wires $cleared]
+    $incremental_route -end_incremental -allow_congestion
+    utl::warn FLW 978 "Route fix: no access point on [join $pins {, }]; wires of $removed nets round their cells removed, route attempt [expr {$attempt + 1}]."
   }
-  set channel [open $route_log]
-  set text [read $channel]
+  if {![file readable $drc_report]} {
+    utl::error FLW 980 "Route fix: the router's report $drc_report is missing."
+  }
+  set channel [open $drc_report]
+  set left [regexp -all -line {^violation type:} [read $channel]]
   close $channel
-  set pins {}
-  foreach {all pin} [regexp -all -inline {DRT-1231\] Pin (\S+) does not have access point} $text] {
-    if {$pin ni $handled && $pin ni $pins} {
-      lappend pins $pin
-    }
-  }
-  if {[llength $pins] == 0 || $attempt >= 4} {
-    utl::error FLW 989 "Route fix: the router stopped ($route_error) with no new pin to clear, attempt $attempt."
-  }
-  set cell_boxes {}
-  foreach pin $pins {
-    lappend handled $pin
-    set inst_name [string range $pin 0 [expr {[string last / $pin] - 1}]]
-    set inst [$block findInst $inst_name]
-    if {$inst eq "NULL"} {
-      utl::error FLW 979 "Route fix: cell $inst_name of pin $pin is not in the database."
-    }
-    set box [$inst getBBox]
-    lappend cell_boxes [list [expr {[$box xMin] - $margin}] [expr {[$box yMin] - $margin}] \
-                             [expr {[$box xMax] + $margin}] [expr {[$box yMax] + $margin}]]
-  }
-  set cleared [dict create]
-  foreach net [$block getNets] {
-    if {[$net getSigType] in {POWER GROUND}} continue
-    set wire [$net getWire]
-    if {$wire eq "NULL"} continue
-    if {[wire_near $wire $cell_boxes]} {
-      dict set cleared [$net getName] $net
-    }
-  }
-  global_route -start_incremental
-  set removed [eco_destroy_wires $cleared]
-  global_route -end_incremental -allow_congestion
-  utl::warn FLW 978 "Route fix: no access point on [join $pins {, }]; wires of $removed nets round their cells removed, route attempt [expr {$attempt + 1}]."
+  return $left
 }
 
-set channel [open $::env(REPORTS_DIR)/5_fix_drc.rpt]
-set left [regexp -all -line {^violation type:} [read $channel]]
-close $channel
+set left [fix_detailed_route $::env(REPORTS_DIR)/5_fix_drc.rpt $::env(LOG_DIR)/5_4_route_fix_drt.log]
+utl::info FLW 977 "Route fix: $left violations after the route."
+
+# -----------------------------------------------------------------------------
+# Repair after the whole route
+# -----------------------------------------------------------------------------
+# The route ECO's repair was made on its rounds' own wires, and a whole
+# route undoes part of it: K's database routed whole read setup -18.1 ps
+# and hold -6.1 ps at the partition's own SDC, against +18.4 ps and +3.9 ps
+# on its last ECO round (runs/bank_eco.rst, section 14). The stage therefore
+# extracts the new route and repairs on it, with as few wire changes as it
+# can: setup with VT swaps only, which keep each cell's footprint, then
+# hold with the route ECO's margin, and repair_design only if a slew or
+# capacitance limit is over. In a scratch session on that database, the
+# VT swaps (7 cells) took setup to +32.0 ps. Each cell that repair adds or
+# changes is legalized with the others locked, as in the route ECO, and
+# only the nets on those cells are routed again.
+#
+# Extraction runs in a process of its own on a written copy (extract.tcl),
+# for the reason that route_eco.tcl gives: extract_parasitics drops the
+# router's patches from the database that it runs in. The SPEF is read for
+# each corner, since one read_spef applies to the first corner only.
+proc fix_extract {odb spef} {
+  orfs_write_db $odb
+  set ::env(ECO_EXTRACT_ODB) $odb
+  set ::env(ECO_EXTRACT_SPEF) $spef
+  exec [info nameofexecutable] -no_init -no_splash -exit \
+    [file join $::fix_dir extract.tcl] >@ stdout 2>@ stderr
+  set scenes [sta::scenes]
+  if {[llength $scenes] > 1} {
+    foreach scene $scenes {
+      read_spef -corner $scene $spef
+    }
+  } else {
+    read_spef $spef
+  }
+}
+
+proc fix_figures {label} {
+  utl::info FLW 964 [format "Route fix %s: setup WNS %.1f ps, TNS %.1f ps, hold WNS %.1f ps, slew violators %d, capacitance violators %d" \
+    $label [expr {[sta::worst_slack_cmd max] * 1e12}] [expr {[sta::total_negative_slack_cmd max] * 1e12}] \
+    [expr {[sta::worst_slack_cmd min] * 1e12}] [sta::max_slew_violation_count] [sta::max_capacitance_violation_count]]
+}
+
+proc fix_inst_key {inst} {
+  return [list [[$inst getMaster] getName] {*}[$inst getLocation] [$inst getOrient]]
+}
+
+proc fix_net_terms {net} {
+  set terms {}
+  foreach iterm [$net getITerms] {
+    lappend terms "[[$iterm getInst] getName]/[[$iterm getMTerm] getName]"
+  }
+  foreach bterm [$net getBTerms] {
+    lappend terms [$bterm getName]
+  }
+  return [lsort $terms]
+}
+
+if {[info exists ::env(ROUTE_FIX_WHOLE)] && $::env(ROUTE_FIX_WHOLE)} {
+  foreach var {ECO_SLEW_MARGIN ECO_CAP_MARGIN ECO_SETUP_MARGIN ECO_HOLD_MARGIN} {
+    if {![info exists ::env($var)]} {
+      utl::error FLW 966 "Route fix: $var is not set."
+    }
+  }
+  eco_hold_only_delay_cells
+  # Global-route parasitics for the nets that repair makes, which have no
+  # extraction; the scratch session above read them so, and repair_timing
+  # stopped with a segmentation fault in the sessions without a global route
+  estimate_parasitics -global_routing
+  fix_extract $::env(RESULTS_DIR)/5_4_fix_routed.odb $::env(RESULTS_DIR)/5_4_fix_routed.spef
+  fix_figures "after the whole route"
+  report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_fix_before_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_fix_before_hold.rpt
+
+  set kept_insts [dict create]
+  foreach inst [$block getInsts] {
+    dict set kept_insts [$inst getName] [fix_inst_key $inst]
+  }
+  set kept_nets [dict create]
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    dict set kept_nets [$net getName] [fix_net_terms $net]
+  }
+
+  $incremental_route -start_incremental
+  if {[sta::max_slew_violation_count] || [sta::max_capacitance_violation_count]} {
+    repair_design -slew_margin $::env(ECO_SLEW_MARGIN) -cap_margin $::env(ECO_CAP_MARGIN) -verbose
+  }
+  repair_timing -setup -setup_margin $::env(ECO_SETUP_MARGIN) -sequence vt_swap -verbose
+  repair_timing -hold -hold_margin $::env(ECO_HOLD_MARGIN) -verbose
+
+  set locked {}
+  set changed 0
+  foreach inst [$block getInsts] {
+    if {[$inst getPlacementStatus] in {FIRM LOCKED COVER}} continue
+    set name [$inst getName]
+    if {[dict exists $kept_insts $name] && [dict get $kept_insts $name] eq [fix_inst_key $inst]} {
+      $inst setPlacementStatus LOCKED
+      lappend locked $inst
+    } else {
+      incr changed
+    }
+  }
+  if {[info exists ::env(ECO_PRE_LEGALIZE_TCL)] && $::env(ECO_PRE_LEGALIZE_TCL) ne ""} {
+    source $::env(ECO_PRE_LEGALIZE_TCL)
+  }
+  if {[info exists ::env(ECO_DETAIL_PLACEMENT_ARGS)]} {
+    detailed_placement {*}$::env(ECO_DETAIL_PLACEMENT_ARGS)
+  } elseif {[info exists ::env(DETAIL_PLACEMENT_ARGS)]} {
+    detailed_placement {*}$::env(DETAIL_PLACEMENT_ARGS)
+  } else {
+    detailed_placement
+  }
+  foreach inst $locked {
+    $inst setPlacementStatus PLACED
+  }
+  check_placement -verbose
+
+  set touched [dict create]
+  foreach inst [$block getInsts] {
+    set name [$inst getName]
+    if {[dict exists $kept_insts $name] && [dict get $kept_insts $name] eq [fix_inst_key $inst]} continue
+    foreach iterm [$inst getITerms] {
+      set net [$iterm getNet]
+      if {$net ne "NULL" && [$net getSigType] ni {POWER GROUND}} {
+        dict set touched [$net getName] $net
+      }
+    }
+  }
+  foreach net [$block getNets] {
+    if {[$net getSigType] in {POWER GROUND}} continue
+    set name [$net getName]
+    if {![dict exists $kept_nets $name] || [dict get $kept_nets $name] ne [fix_net_terms $net]} {
+      dict set touched $name $net
+    }
+  }
+  set removed [eco_destroy_wires $touched]
+  $incremental_route -end_incremental -allow_congestion
+  utl::info FLW 965 "Route fix: repair changed or added $changed cells; [dict size $touched] nets touched, wires of $removed removed."
+  set left [fix_detailed_route $::env(REPORTS_DIR)/5_fix_repair_drc.rpt $::env(LOG_DIR)/5_4_route_fix_repair_drt.log]
+  fix_extract $::env(RESULTS_DIR)/5_4_fix_repaired.odb $::env(RESULTS_DIR)/5_4_fix_repaired.spef
+  fix_figures "after repair"
+  report_checks -path_delay max -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_fix_after_setup.rpt
+  report_checks -path_delay min -group_path_count 5 -format end > $::env(REPORTS_DIR)/5_fix_after_hold.rpt
+}
+
 if {$left} {
   utl::warn FLW 987 "Route fix: $left violations left after the route; sign-off judges them."
 } else {
