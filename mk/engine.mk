@@ -41,7 +41,8 @@ ENGINE_CLOCK_IN = $(ENGINE_CONFIG) flow/dht_engine/htree.tcl flow/dht_engine/htr
                   flow/dht_engine/clock.tcl constraints/dht_engine.func.sdc $(FLOW_LIBRARY) $(BANK_LIB_SLOW) $(BANK_LIB_FAST) \
                   $(ENGINE_BUILD)/clock.settings $(ENGINE_BUILD)/place.sum
 ENGINE_GRT_IN   = $(ENGINE_CONFIG) flow/dht_engine/route.tcl $(FLOW_ECO_LIB) $(ENGINE_BUILD)/cts.sum
-ENGINE_ROUTE_IN = $(ENGINE_CONFIG) $(FLOW_ECO) $(FLOW_ECO_LIB) flow/eco/extract.tcl $(ENGINE_BUILD)/eco.settings $(ENGINE_BUILD)/grt.sum
+ENGINE_ROUTE_IN = $(ENGINE_CONFIG) $(FLOW_ECO) $(FLOW_ECO_LIB) flow/eco/extract.tcl flow/dht_engine/eco_split.tcl \
+                  $(ENGINE_BUILD)/eco.settings $(ENGINE_BUILD)/grt.sum
 ENGINE_FINAL_IN = $(ENGINE_CONFIG) flow/dht_engine/final_pre.tcl flow/dht_engine/final.tcl \
                   flow/dht_engine/htree_figures.tcl $(BANK_GDS) $(ENGINE_BUILD)/route.sum
 
@@ -127,8 +128,11 @@ $(ENGINE_BUILD)/grt.done: $(ENGINE_BUILD)/grt.sum
 
 # The ECO on the routed wires runs inside the detailed route stage, as in
 # the partition (mk/flow.mk), and the log must show that it ran to its end.
+# Before each round's legalization it splits long nets still over the slew
+# limit (flow/dht_engine/eco_split.tcl).
 $(ENGINE_BUILD)/route.done: $(ENGINE_BUILD)/route.sum
-	$(ENGINE_ORFS_LATE) POST_DETAIL_ROUTE_TCL=$(CURDIR)/$(FLOW_ECO) $(FLOW_ECO_SETTINGS) do-5_2_route
+	$(ENGINE_ORFS_LATE) POST_DETAIL_ROUTE_TCL=$(CURDIR)/$(FLOW_ECO) $(FLOW_ECO_SETTINGS) \
+	  ECO_PRE_LEGALIZE_TCL=$(CURDIR)/flow/dht_engine/eco_split.tcl do-5_2_route
 	@grep -qE "FLW-0960.*ECO after|FLW-0963" $(ENGINE_BUILD)/logs/5_2_route.log
 	$(ENGINE_ORFS_LATE) do-5_3_fillcell do-5_route do-5_route.sdc
 	touch $@

@@ -365,11 +365,29 @@ utl::info FLW 952 [format "Early leaves delayed with %d buffers; leaf means from
 # The top's registers must meet the partitions' registers at the slow
 # corner. Where the top is early, a chain of buffers goes ahead of the top
 # branch driver. Where it is late, an equal chain goes ahead of each of the
-# four taps, which keeps the taps together. Either stops when the mean
-# arrivals of both levels lie within half a buffer of each other.
+# four taps, which keeps the taps together. Either stops when the top's
+# mean arrival lies within half a buffer of the partitions' mean less
+# level_lead.
+#
+# The top leads by level_lead rather than meeting the partitions' mean. In
+# run engine_route_I the balance ended with the top 10.3 ps behind by the
+# placement estimate; on the extracted route the top's registers arrived
+# at 489 to 559 ps at SS against 445.6 ps for the partitions' earliest
+# register, and the skew across both levels read 120.7 ps (limit 100).
+# The tightest paths between the levels all gain when the top's clock comes
+# earlier: top to partition setup +3.7 ps, partition to top hold 13.1 ps,
+# port input hold 3.4 ps. Their counterparts had 76 ps or more to spare:
+# top to partition hold 110.9 ps, partition to top setup 386.4 ps, port
+# input setup 129.7 ps, port output hold 144.7 ps (make own-checks on run I,
+# runs/own_checks.rst section 12).
+set ::level_lead 25.0
+proc level_gap {figures} {
+  expr {[dict get $figures bank_mean] - [dict get $figures top_mean] - $::level_lead}
+}
 set figures [htree_figures slow]
-set gap [expr {[dict get $figures bank_mean] - [dict get $figures top_mean]}]
-utl::info FLW 942 [format "Top registers %.1f ps ahead of the partitions before balancing." $gap]
+set gap [level_gap $figures]
+utl::info FLW 942 [format "Top registers %.1f ps ahead of the partitions before balancing, target %.1f ps." \
+  [expr {$gap + $::level_lead}] $::level_lead]
 if {$gap > 0} {
   set heads [list [[$block findInst htree_top] findITerm A]]
   set side top
@@ -396,7 +414,7 @@ while {abs($gap) > $step / 2} {
   estimate_parasitics -placement
   set figures [htree_figures slow]
   set last $gap
-  set gap [expr {[dict get $figures bank_mean] - [dict get $figures top_mean]}]
+  set gap [level_gap $figures]
   set step [expr {max(1.0, abs($last - $gap))}]
   if {$gap * $last <= 0} {
     if {abs($gap) > abs($last)} {
@@ -407,7 +425,7 @@ while {abs($gap) > $step / 2} {
       incr count -1
       estimate_parasitics -placement
       set figures [htree_figures slow]
-      set gap [expr {[dict get $figures bank_mean] - [dict get $figures top_mean]}]
+      set gap [level_gap $figures]
     }
     break
   }
@@ -418,7 +436,8 @@ foreach inst [$block getInsts] {
     $inst setDoNotTouch 1
   }
 }
-utl::info FLW 945 [format "Levels balanced with %d delay buffers on each %s path, %.1f ps apart." $count $side $gap]
+utl::info FLW 945 [format "Levels balanced with %d delay buffers on each %s path, top %.1f ps ahead (target %.1f ps)." \
+  $count $side [expr {$gap + $::level_lead}] $::level_lead]
 
 # -----------------------------------------------------------------------------
 # Constraints with the built tree

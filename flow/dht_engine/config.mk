@@ -156,6 +156,14 @@ export ECO_SETUP_MARGIN = 5
 export ECO_HOLD_MARGIN  = 10
 export ECO_DETAIL_PLACEMENT_ARGS = -max_displacement {1300 260}
 
+# Each round then splits every long net that the timer still puts over the
+# slew limit with a buffer halfway (eco_split.tcl, sourced by mk/engine.mk
+# as the round's ECO_PRE_LEGALIZE_TCL). Run engine_route_I ended with 6 such
+# pins, each 50 to 71 um from its driver; a net under 20 um is left to
+# repair_design.
+export ECO_SPLIT_BUFFER = BUFx4_ASAP7_75t_R
+export ECO_SPLIT_MIN_UM = 20
+
 # -----------------------------------------------------------------------------
 # Final report
 # -----------------------------------------------------------------------------
