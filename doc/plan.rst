@@ -376,6 +376,15 @@ each trunk net get one buffer of their own, and a leaf more than 20 ps
 below the top's mean is delayed. The balance uses the routed partition's
 views: those of its global route gave a partition latency 25 ps short
 (266.2 against 291.0 ps at SS), which left the top early.
+The balance aims the top's mean arrival 25 ps ahead of the partitions'
+mean, not level with it (commit 41dbc49). In run engine_route_I, balanced
+level by the placement estimate, the extracted top registers arrived at
+489 to 559 ps at SS against 445.6 ps for the partitions' earliest register,
+and skew across the hierarchy read 120.7 ps. The tightest paths between
+the levels (top to partition setup, partition to top hold, port input
+hold, with 3.4 to 13.1 ps) all gain from an earlier top clock, and their
+counterparts had 76 ps or more to spare (``runs/engine_route.rst`` section
+20).
 The targets are listed below.
 
 ===================================  ======  ==========================================
@@ -441,9 +450,19 @@ with up to 12 violations at one SRAM corner, where the new buffers stand.
 A fix stage after the route stage (``flow/eco/route_fix.tcl``) therefore
 reads the router's last report, removes the wires of the nets that it
 names and of every signal net within 1 um of a violation, and routes them
-again (``runs/bank_eco.rst`` section 8).
+again (``runs/bank_eco.rst`` section 8). In run bank_route_K that local
+reroute left 86 violations at one SRAM corner, where the ECO rounds had put
+38 buffers in a 5 um square. The partition's fix stage therefore routes
+every net again from a new global route, extracts, repairs setup with VT
+swaps only and hold with the ECO's margin, and routes the nets of the
+changed cells again (commit cfbd9c4, ``runs/bank_eco.rst`` sections 14 and
+15). The top keeps the local reroute. The top's ECO rounds also split each
+net that extraction still puts over the slew limit, more than 20 um from
+its driver, with a buffer halfway: run engine_route_I ended with 6 such
+pins, on nets of 50 to 71 um that the round's ``repair_design`` had left
+unbuffered.
 
-Each flow run takes 14 of the machine's 15 cores, and the fix stage 4. The
+Each flow run takes 14 of the machine's 15 cores, and the fix stage 8. The
 two levels run one after the other, because the top needs the partition's
 final views; at 8 threads each level's route stage took about 2 hours.
 
