@@ -664,22 +664,36 @@ testbench now catches the one in ``dht_ring_tx``: with the ring credits held
 back, probes wait in the ring transmitter while the rest of the partition is
 empty, and ``cfg_idle`` must stay low. On a copy of the RTL with the mutant
 applied, the table test fails with ``cfg_idle`` high while two ring
-operations wait for credits. The two survivors at the top are listed below
-with the reason why no test at the ports can catch them. The first reason
-comes from reading the RTL, the second from enumerating the counter's
-states, and neither is a formal proof.
+operations wait for credits. The two survivors at the top are decided formally at the level of their
+module (``make proofs``, ``tests/proofs``). Each SymbiYosys run builds a
+miter of the original module and a copy with the mutant's one change, from
+a reset in the first cycle and with every other input free, and proves by
+k-induction that every output agrees. Bad cases, a mutant that does change
+the outputs and the credit rule dropped, must end with a counterexample,
+and a copy that no longer matches its RTL source stops the run. The
+results are listed below (yices, 2 processes, 25 December).
 
 =========  ==========================================  =================================================
-Level      Mutant                                      Reason
+Level      Mutant                                      Result
 =========  ==========================================  =================================================
-top        ``dht_dispatch`` idle without               A pending ``req0_valid`` has already spent a
-           ``req0_valid``                              credit, so the credit term of idle is already 0.
-top        ``dht_pool`` ``alloc_wait[0]`` stuck at 1   The hold value alternates between 0 and 1, and
-           in its hold arm                             the allocator is ready at both. Stepping both
-                                                       counters from reset under every input reaches
-                                                       only the pairs (0,0), (0,1), (1,1), (2,2) and
-                                                       (3,3), and ``alloc_wait <= 1`` agrees in each.
+top        ``dht_dispatch`` idle without               With every input free, a counterexample in 3
+           ``req0_valid``                              cycles: a partition returns a credit with nothing
+                                                       outstanding in the cycle of a send, so the credit
+                                                       stays full while ``req0_valid`` is set. Under the
+                                                       partitions' credit rule (a credit comes back only
+                                                       for an operation already received) the outputs
+                                                       agree; induction closes at 2 steps with the
+                                                       invariant credit + received + in flight = 8 per
+                                                       partition, itself proved on the original.
+top        ``dht_pool`` ``alloc_wait[0]`` stuck at 1   Proved equivalent; induction closes at 2 steps.
+           in its hold arm                             The pool SRAM macros are cut, and the proof also
+                                                       asserts that both copies drive the same enable,
+                                                       address and data into each of them.
 =========  ==========================================  =================================================
+
+The credit rule is assumed at the dispatch ports and has not been proved
+against the partition's RTL, so the first mutant stays open. The library's
+clock gate cell is replaced by a latch-and-gate model in these proofs.
 
 9.5 Own checks
 --------------

@@ -11,7 +11,7 @@ FOUR_STATE_TIME  ?= 120
 SCAN_SHIFT_TIME  ?= 1800
 
 .PHONY: four-state four-state-engine four-state-bank four-state-fails \
-        scan-shift scan-shift-bank scan-shift-engine scan-shift-fails
+        scan-shift scan-shift-bank scan-shift-engine scan-shift-fails proofs
 
 # Sources of a level, in the order of its design file
 design_files = $(shell python3 -c 'import json, sys; print(" ".join(json.load(open(sys.argv[1]))["files"]))' designs/$(1).json)
@@ -138,3 +138,11 @@ scan-shift-fails: $(CHECK_BUILD)/dht_bank_swapped_sim.v
 	$(call icarus_run,scan_shift_bad,$(SCAN_SHIFT_TIME),$$(cat $(CHECK_BUILD)/scan_shift_bad.plusargs),SCAN-SHIFT,FAIL)
 	@grep -q '^SCAN-SHIFT FAIL chain 1:' $(CHECK_BUILD)/scan_shift_bad.log
 	@grep -q '^SCAN-SHIFT FAIL chain 2:' $(CHECK_BUILD)/scan_shift_bad.log
+
+# -----------------------------------------------------------------------------
+# Mutant proofs
+# -----------------------------------------------------------------------------
+# The two mutants that survive the top's mutant run, each against the
+# original module in SymbiYosys, with bad cases that must fail
+proofs:
+	tests/proofs/run.sh $(CHECK_BUILD)/proofs

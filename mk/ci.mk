@@ -47,8 +47,10 @@ ci-engine-early: ci-engine-synthesis
 	signoff run signoff/dht_engine.toml --early $(ENGINE_RESULTS)/1_2_yosys.v --out $(CI_OUT)/engine_early
 
 # Four-state reset and scan shift through the partition's chains, each with
-# its bad case, and the bad cases of flat timing and cell shares
+# its bad case, the bad cases of flat timing and cell shares, and the
+# mutant proofs
 ci-own-checks: bank-place
+	$(MAKE) --no-print-directory proofs
 	$(MAKE) --no-print-directory four-state four-state-fails
 	$(MAKE) --no-print-directory scan-shift-bank scan-shift-fails
 	$(MAKE) --no-print-directory own-checks-fail

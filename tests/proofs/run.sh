@@ -1,0 +1,79 @@
+#!/usr/bin/env bash
+# =============================================================================
+# run.sh : mutant equivalence proofs and their bad-input runs
+# =============================================================================
+
+set -u
+
+proofs="$(cd "$(dirname "$0")" && pwd)"
+output="${1:-build/proofs}"
+mkdir -p "$output"
+output="$(cd "$output" && pwd)"
+cd "$proofs"
+
+# -----------------------------------------------------------------------------
+# Expected results
+# -----------------------------------------------------------------------------
+must_pass="dht_dispatch_credit_invariant
+           dht_dispatch_mutant24_credit
+           dht_pool_mutant98"
+
+# With every input free, mutant 24 changes idle after a partition returns a
+# credit with nothing outstanding, which the credit rule forbids. Its proof
+# therefore assumes the rule (dht_dispatch_mutant24_credit), and the free run
+# must keep showing that counterexample.
+must_fail="dht_dispatch_mutant24
+           dht_dispatch_bad24
+           dht_dispatch_credit_invariant_bad
+           dht_dispatch_no_return
+           dht_pool_bad98"
+
+# -----------------------------------------------------------------------------
+# Copies against the RTL
+# -----------------------------------------------------------------------------
+# Each mutant copy must differ from its RTL source only in its banner, its
+# module name and its own change of at most two lines, so that an RTL edit
+# stops the proofs instead of proving a stale copy.
+failed=0
+for pair in dht_dispatch_mutant24:dht_dispatch dht_dispatch_bad24:dht_dispatch \
+            dht_dispatch_no_return:dht_dispatch dht_pool_mutant98:dht_pool dht_pool_bad98:dht_pool; do
+  copy="${pair%:*}"
+  source_file="../../rtl/top/${pair#*:}.sv"
+  changed="$(diff <(sed '2d;5d' "$source_file") <(sed '2d;5d' "$copy.sv") | grep -c '^[<>]' || true)"
+  if [ "$changed" -lt 1 ] || [ "$changed" -gt 2 ]; then
+    printf '%-36s stale: %s lines differ from %s\n' "$copy" "$changed" "$source_file"
+    failed=$((failed + 1))
+  fi
+done
+
+# -----------------------------------------------------------------------------
+# Runs
+# -----------------------------------------------------------------------------
+# $1 proof, $2 expected status. Each .sby sets its own 20 minute timeout.
+run_proof() {
+  sby -f -d "$output/$1" "$1.sby" > "$output/$1.log" 2>&1
+  status="$(cut -d ' ' -f 1 "$output/$1/status" 2>/dev/null)"
+  if [ "$status" = "$2" ]; then
+    printf '%-36s %-8s ok\n' "$1" "${status}"
+  else
+    printf '%-36s %-8s expected %s\n' "$1" "${status:-ERROR}" "$2"
+    failed=$((failed + 1))
+  fi
+}
+
+for proof in $must_pass; do
+  run_proof "$proof" PASS
+done
+
+for proof in $must_fail; do
+  run_proof "$proof" FAIL
+done
+
+# -----------------------------------------------------------------------------
+# Verdict
+# -----------------------------------------------------------------------------
+if [ "$failed" -ne 0 ]; then
+  echo "PROOFS FAIL ($failed)"
+  exit 1
+fi
+echo "PROOFS PASS"
