@@ -691,9 +691,17 @@ top        ``dht_pool`` ``alloc_wait[0]`` stuck at 1   Proved equivalent; induct
                                                        address and data into each of them.
 =========  ==========================================  =================================================
 
-The credit rule is assumed at the dispatch ports and has not been proved
-against the partition's RTL, so the first mutant stays open. The library's
-clock gate cell is replaced by a latch-and-gate model in these proofs.
+The credit rule is proved on the partition's side as well. On
+``dht_bank_ingress`` with its queue, the credits returned on ``req_credit``
+never exceed the requests received on ``req0_valid`` and ``req1_valid``
+(induction at 2 steps, with the invariant received = queue count + the two
+input slots + ``req_credit``, proved in the same run). That proof assumes
+that ``take`` is high only with ``head_valid``, which a second proof shows
+on ``dht_issue``, and that the dispatch never holds more than its 8 credits
+outstanding. Each has a bad case that must fail. The two sides are not
+composed into one proof at the engine level, the one-cycle lag of the
+partition's reset is argued and not proved, and the library's clock gate
+cell is replaced by a latch-and-gate model in these proofs.
 
 9.5 Own checks
 --------------

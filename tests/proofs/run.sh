@@ -16,16 +16,22 @@ cd "$proofs"
 # -----------------------------------------------------------------------------
 must_pass="dht_dispatch_credit_invariant
            dht_dispatch_mutant24_credit
+           dht_bank_ingress_credit
+           dht_issue_take
            dht_pool_mutant98"
 
 # With every input free, mutant 24 changes idle after a partition returns a
 # credit with nothing outstanding, which the credit rule forbids. Its proof
 # therefore assumes the rule (dht_dispatch_mutant24_credit), and the free run
-# must keep showing that counterexample.
+# must keep showing that counterexample. The rule itself is proved on the
+# partition's ingress (dht_bank_ingress_credit), assuming that issue takes only
+# a valid head, which dht_issue_take proves on dht_issue.
 must_fail="dht_dispatch_mutant24
            dht_dispatch_bad24
            dht_dispatch_credit_invariant_bad
            dht_dispatch_no_return
+           dht_bank_ingress_head_credit
+           dht_issue_no_valid
            dht_pool_bad98"
 
 # -----------------------------------------------------------------------------
@@ -35,10 +41,15 @@ must_fail="dht_dispatch_mutant24
 # module name and its own change of at most two lines, so that an RTL edit
 # stops the proofs instead of proving a stale copy.
 failed=0
-for pair in dht_dispatch_mutant24:dht_dispatch dht_dispatch_bad24:dht_dispatch \
-            dht_dispatch_no_return:dht_dispatch dht_pool_mutant98:dht_pool dht_pool_bad98:dht_pool; do
+for pair in dht_dispatch_mutant24:top/dht_dispatch \
+            dht_dispatch_bad24:top/dht_dispatch \
+            dht_dispatch_no_return:top/dht_dispatch \
+            dht_pool_mutant98:top/dht_pool \
+            dht_pool_bad98:top/dht_pool \
+            dht_bank_ingress_head_credit:bank/dht_bank_ingress \
+            dht_issue_no_valid:bank/dht_issue; do
   copy="${pair%:*}"
-  source_file="../../rtl/top/${pair#*:}.sv"
+  source_file="../../rtl/${pair#*:}.sv"
   changed="$(diff <(sed '2d;5d' "$source_file") <(sed '2d;5d' "$copy.sv") | grep -c '^[<>]' || true)"
   if [ "$changed" -lt 1 ] || [ "$changed" -gt 2 ]; then
     printf '%-36s stale: %s lines differ from %s\n' "$copy" "$changed" "$source_file"
