@@ -649,3 +649,58 @@ cannot slow it, and it needs a downsize or a buffer. So the next fix stage
 is: route whole, then in the same session repair setup with VT swaps,
 then repair that hold miss with as few cell changes as possible. The
 figures here are from scratch sessions, not from sign-off.
+
+15. Run bank_route_M: the partition routed whole in the fix stage
+=================================================================
+
+The fix stage now routes every net of the route stage's database again,
+from a new global route with the partition's own hook and arguments, and
+then repairs on the extracted route in the same session (commit cfbd9c4,
+``flow/eco/route_fix.tcl``). Run M ran it on K's route stage database at
+8 threads, with every earlier stage unchanged (03:29 to 04:25 UTC, then the
+final stage and the views, one corner to a session, to 04:29).
+
+The whole route repeated the scratch route of section 14 exactly, count for
+count (16,937 to 0 violations in 9 iterations). The repair then read and
+changed:
+
+.. code-block:: text
+
+   [INFO FLW-0964] Route fix after the whole route: setup WNS -18.1 ps, TNS -31.6 ps, hold WNS -6.1 ps, slew violators 10, capacitance violators 0
+   [INFO RSZ-0038] Inserted 31 buffers in 21 nets.
+   [INFO RSZ-0051] Resized 6 instances: 0 up, 0 up match, 0 down, 6 VT
+   [INFO RSZ-0032] Inserted 2 hold buffers.
+   [INFO FLW-0965] Route fix: repair changed or added 41 cells; 75 nets touched, wires of 0 removed.
+   [INFO FLW-0964] Route fix after repair: setup WNS 18.8 ps, TNS 0.0 ps, hold WNS 4.6 ps, slew violators 0, capacitance violators 0
+   [INFO FLW-0987] Route fix: no violation left.
+
+The whole route left 10 slew pins, which the scratch script of section 14
+had not read, so ``repair_design`` ran as well and added 31 buffers. The
+route of the touched nets took 9 iterations (3,337 to 0 violations).
+
+Note that the stage found no wire on any of the 75 touched nets when it
+removed them (``wires of 0 removed``), although the extraction just before
+read every net routed. The router, which keeps its own view of the design
+in the session, routed the changed nets again regardless, and sign-off
+found no open and no short. Why the database held no wire for those nets
+was not traced.
+
+``signoff run signoff/dht_bank.toml -j 2 --record`` (04:29 to 04:54 UTC)
+passed every check and failed only on the three pending rows of K
+(routing, drc, lvs), under which nothing failed any more. Those rows were
+removed (commit c0b61cf) and the full sign-off was run again.
+
+============================  =================  =================
+Figure                        K (sign-off)       M (sign-off)
+============================  =================  =================
+Route violations              86                 0
+DRC errors (40 of 196)        4                  0
+LVS                           9 shorts           clean
+Setup, SS                     +6.2 ps            +18.8 ps
+Hold, FF                      +7.4 ps            +5.2 ps
+Clock skew                    66.3 ps            69.1 ps
+Clock slew                    n/a                39.5 ps
+IR drop                       0.212%             0.218%
+Cell area                     4,079.7 um2        4,086.1 um2
+Wire length                   328,713 um         329,181 um
+============================  =================  =================

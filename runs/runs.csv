@@ -69,3 +69,5 @@ engine_route_I,3eae1c7,dht_engine,detailed route and final,10.5,0,10.0,0,0,,view
 engine_signoff_I,3eae1c7,dht_engine,sign-off (partial),10.5,,10.0,,,,signoff run -j 14 --out build/signoff/dht_engine_I --only (F's list; no drc ir power antenna or function checks): SIGNOFF FAIL 15 passed; slack meets at every corner and mode (fails only on the stale pending row, removed); electrical 6 slew pins at SS (worst 570.4 ps); levels fails on the partition's SIGNOFF FAIL; clocks lvs routing pass; skew 65.5 ps; clock slew 53.3 ps
 engine_signoff_I2,3eae1c7,dht_engine,sign-off (partial),,,,,0,,signoff run -j 14 --out build/signoff/dht_engine_I2 --only drc ir power antenna: drc pass (0 errors in 231 of 1155 windows); ir 1.036%; power 130.6 mW; antenna not applicable
 engine_signoff_I3,3eae1c7,dht_engine,sign-off (partial),,,,,,,signoff run -j 14 --out build/signoff/dht_engine_I3 --only bench coverage mutants gatesim equiv rtl crossings: 7 of 7 groups pass
+bank_route_M,cfbd9c4,dht_bank,fix stage (whole route) and final,18.8,0,4.6,0,0,4086.1,K's route stage database routed whole at 8 threads (16937 to 0 violations in 9 iterations); then on the extraction repair_design 31 buffers; 6 VT swaps; 2 hold buffers; touched nets routed again (3337 to 0 in 9); flow setup +18.8 ps hold +4.6 ps; 03:29 to 04:25 UTC
+bank_signoff_M,c0b61cf,dht_bank,sign-off,18.8,,5.2,,0,4086.1,signoff run -j 2 --record at cfbd9c4: every check passed; fails only on the 3 stale pending rows (routing drc lvs); rows removed in c0b61cf and the sign-off run again; skew 69.1 ps; IR 0.218%

@@ -3,18 +3,18 @@ dht_bank,bench_bus_latency,4
 dht_bank,bench_first_bucket_latency,11
 dht_bank,bench_hot_bucket_interval,2
 dht_bank,bench_ops_per_cycle,1.976
-dht_bank,cell_area_um2,4079.66
+dht_bank,cell_area_um2,4086.1
 dht_bank,core_area_um2,18481
 dht_bank,die_area_um2,19050.6
 dht_bank,excepted_endpoints,0
 dht_bank,exceptions,2
-dht_bank,hold_slack_ns,0.007411
+dht_bank,hold_slack_ns,0.005248
 dht_bank,period_ns,1.25
-dht_bank,power_mw,25.3666
-dht_bank,setup_slack_ns,0.006201
+dht_bank,power_mw,25.3728
+dht_bank,setup_slack_ns,0.01878
 dht_bank,synth_cells,24899
 dht_bank,timed_endpoints,23428
-dht_bank,wire_length_um,328713
+dht_bank,wire_length_um,329181
 dht_engine,bench_bus_latency,4
 dht_engine,bench_first_bucket_latency,11
 dht_engine,bench_hot_bucket_interval,2
