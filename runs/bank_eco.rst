@@ -704,3 +704,13 @@ IR drop                       0.212%             0.218%
 Cell area                     4,079.7 um2        4,086.1 um2
 Wire length                   328,713 um         329,181 um
 ============================  =================  =================
+
+The second run, ``signoff run signoff/dht_bank.toml -j 2 --record`` at
+commit c0b61cf (04:54 to 05:29 UTC), gave the partition's sign-off:
+
+.. code-block:: text
+
+   SIGNOFF PASS dht_bank: 27 passed; not applicable: frozen, antenna, rebuilt, levels, goals, faults, record
+
+Its figures are those of the table above. DRC ran on 40 of the 196
+windows that the deck draws, not on the whole die.

@@ -71,3 +71,4 @@ engine_signoff_I2,3eae1c7,dht_engine,sign-off (partial),,,,,0,,signoff run -j 14
 engine_signoff_I3,3eae1c7,dht_engine,sign-off (partial),,,,,,,signoff run -j 14 --out build/signoff/dht_engine_I3 --only bench coverage mutants gatesim equiv rtl crossings: 7 of 7 groups pass
 bank_route_M,cfbd9c4,dht_bank,fix stage (whole route) and final,18.8,0,4.6,0,0,4086.1,K's route stage database routed whole at 8 threads (16937 to 0 violations in 9 iterations); then on the extraction repair_design 31 buffers; 6 VT swaps; 2 hold buffers; touched nets routed again (3337 to 0 in 9); flow setup +18.8 ps hold +4.6 ps; 03:29 to 04:25 UTC
 bank_signoff_M,c0b61cf,dht_bank,sign-off,18.8,,5.2,,0,4086.1,signoff run -j 2 --record at cfbd9c4: every check passed; fails only on the 3 stale pending rows (routing drc lvs); rows removed in c0b61cf and the sign-off run again; skew 69.1 ps; IR 0.218%
+bank_signoff_M2,c0b61cf,dht_bank,sign-off,18.8,,5.2,,0,4086.1,signoff run -j 2 --record after the stale rows went: SIGNOFF PASS 27 passed; skew 69.1 ps; clock slew 39.5 ps; IR 0.218%; DRC on 40 of 196 windows; 04:54 to 05:29 UTC
