@@ -685,7 +685,7 @@ in the session, routed the changed nets again regardless, and sign-off
 found no open and no short. Why the database held no wire for those nets
 was not traced.
 
-``signoff run signoff/dht_bank.toml -j 2 --record`` (04:29 to 04:54 UTC)
+``signoff run signoff/dht_bank.toml -j 2 --record`` at commit d8ec366 (04:29 to 04:54 UTC)
 passed every check and failed only on the three pending rows of K
 (routing, drc, lvs), under which nothing failed any more. Those rows were
 removed (commit c0b61cf) and the full sign-off was run again.

@@ -70,7 +70,7 @@ engine_signoff_I,3eae1c7,dht_engine,sign-off (partial),10.5,,10.0,,,,signoff run
 engine_signoff_I2,3eae1c7,dht_engine,sign-off (partial),,,,,0,,signoff run -j 14 --out build/signoff/dht_engine_I2 --only drc ir power antenna: drc pass (0 errors in 231 of 1155 windows); ir 1.036%; power 130.6 mW; antenna not applicable
 engine_signoff_I3,3eae1c7,dht_engine,sign-off (partial),,,,,,,signoff run -j 14 --out build/signoff/dht_engine_I3 --only bench coverage mutants gatesim equiv rtl crossings: 7 of 7 groups pass
 bank_route_M,cfbd9c4,dht_bank,fix stage (whole route) and final,18.8,0,4.6,0,0,4086.1,K's route stage database routed whole at 8 threads (16937 to 0 violations in 9 iterations); then on the extraction repair_design 31 buffers; 6 VT swaps; 2 hold buffers; touched nets routed again (3337 to 0 in 9); flow setup +18.8 ps hold +4.6 ps; 03:29 to 04:25 UTC
-bank_signoff_M,c0b61cf,dht_bank,sign-off,18.8,,5.2,,0,4086.1,signoff run -j 2 --record at cfbd9c4: every check passed; fails only on the 3 stale pending rows (routing drc lvs); rows removed in c0b61cf and the sign-off run again; skew 69.1 ps; IR 0.218%
+bank_signoff_M,d8ec366,dht_bank,sign-off,18.8,,5.2,,0,4086.1,signoff run -j 2 --record at d8ec366 (flow inputs of cfbd9c4): every check passed; fails only on the 3 stale pending rows (routing drc lvs); rows removed in c0b61cf and the sign-off run again; skew 69.1 ps; IR 0.218%
 bank_signoff_M2,c0b61cf,dht_bank,sign-off,18.8,,5.2,,0,4086.1,signoff run -j 2 --record after the stale rows went: SIGNOFF PASS 27 passed; skew 69.1 ps; clock slew 39.5 ps; IR 0.218%; DRC on 40 of 196 windows; 04:54 to 05:29 UTC
 engine_route_J,41dbc49,dht_engine,detailed route and final,12.9,0,9.3,0,0,4693.5,views of bank_route_M; 25 ps level lead (top 33.9 ps ahead before balance; no buffer); first route 0 violations after 8 iterations; ECO one round: setup -70.8 to +12.9 ps; slew violators 31 to 0; 6 nets split; route after the round 0 violations; fix stage kept the route database; 04:29 to 05:35 UTC
-engine_signoff_J,3a10b31,dht_engine,sign-off,10.6,,9.3,,0,4693.5,signoff run -j 14 --record at c5a5bc0: every check passed; fails only on the stale rows electrical and levels (removed in 3a10b31); worst slew 312.9 ps; skew 59.7 ps; IR 1.072%; power 130.2 mW; 05:35 to 05:52 UTC
+engine_signoff_J,3612617,dht_engine,sign-off,10.6,,9.3,,0,4693.5,signoff run -j 14 --record at 3612617: every check passed; fails only on the stale rows electrical and levels (removed in 3a10b31); worst slew 312.9 ps; skew 59.7 ps; IR 1.072%; power 130.2 mW; 05:35 to 05:52 UTC
