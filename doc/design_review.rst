@@ -93,6 +93,12 @@ The findings of the first review are listed below.
        partial sign-off of I): the worst ``hif_tx_out`` path, from
        ``u_passthru/bus_out[270]``, meets setup by +97.4 ps at SS. The
        register's distance from the mean arrival was not read in this run.
+       Run engine_route_J with bank_route_M (full sign-off of J): the
+       worst ``hif_tx_out`` path, from ``u_passthru/bus_out[267]``, meets
+       setup by +164.2 ps at SS. The sign-off's port skew check puts every
+       one of the 943 port registers within 17.5 ps of the mean arrival
+       at SS (worst ``u_ingress0/port_entry[79]``, 424.3 against
+       441.8 ps; limit 62.5 ps).
    * - R8
      - Hold buffers on partition-to-top paths were not budgeted.
      - medium
@@ -125,6 +131,13 @@ The findings of the first review are listed below.
        worst hold at FF by class: ring 55.4 ps, partition to top 2.7 ps,
        top to partition 35.9 ps, top 10.0 ps, inputs 2.7 ps, outputs
        57.1 ps, inside a partition 7.4 ps; every class meets hold.
+       Runs engine_route_J and bank_route_M (``make own-checks`` on both
+       full sign-offs): hold buffers 3.35% of the partition, 4.26% of the
+       top, 3.56% of the whole, so the budget of 3% in a partition is
+       still missed, by 0.35 points; worst hold at FF by class: ring
+       57.7 ps, partition to top 14.5 ps, top to partition 43.4 ps, top
+       9.3 ps, inputs 23.6 ps, outputs 40.4 ps, inside a partition 5.2 ps;
+       every class meets hold.
    * - R9
      - The top's cell estimate left out the pool's boundary registers.
      - medium

@@ -410,3 +410,42 @@ failed``.
   partition's cell area, 4.57% of the top's and 3.63% of the whole (limit
   under 8%). SLVT cells are 0.56%, 0.00% and 0.44% (limit 25%). Partition
   utilization is 52.7%, and every plain channel is 5.1 to 5.2 um (limit 12).
+
+13. Run engine_route_J with bank_route_M
+========================================
+
+``make own-checks`` ran on the full sign-offs of top run J (commit
+3a10b31) and partition run M (commit c0b61cf), 06:08 to 06:12 UTC,
+25 December. It ended with ``own checks: 0 of 3 failed``.
+
+* Flat timing: **FLAT-TIMING PASS**, with no unannotated net. Worst slack
+  in ps (setup / hold) by class, func mode:
+
+  ==========  ===========================  ===========================
+  Class       SS (worst partition)          FF (worst partition)
+  ==========  ===========================  ===========================
+  inside      18.8 / 27.8                   402.2 / 5.2
+  ring        544.9 / 133.6 (u_bank0/1)     850.9 / 57.7 (u_bank0/1)
+  to_top      326.5 / 33.2 (u_bank1/0)      735.1 / 14.5 (u_bank2/0)
+  from_top    52.1 / 128.5 (u_bank1/3)      558.0 / 43.4 (u_bank1/3)
+  top         24.6 / 35.8                   567.2 / 9.3
+  inputs      2.7 / 35.8                    337.2 / 23.6
+  outputs     168.0 / 108.0                 374.8 / 40.4
+  ==========  ===========================  ===========================
+
+  Against run I, the classes that an earlier top clock helps gained:
+  top to partition setup +3.7 to +52.1 ps, partition to top hold at FF
+  2.7 to 14.5 ps, input hold at FF 2.7 to 23.6 ps. The input setup class
+  fell from +129.7 to +2.7 ps, on ``rst_n`` into
+  ``u_ingress0/noc_ready``, which the top's sign-off reads at +10.6 ps.
+  It is the tightest path of the design and was not traced further.
+* Clock targets: **CLOCK-TARGETS PASS**. Tap spread 5.3 ps (limit 20),
+  insertion delay 530.5 ps (limit 595), skew across the hierarchy 85.2 ps
+  (limit 100; I: 120.7 ps), from ``u_passthru/stage2[30]`` at 445.3 ps to
+  ``u_bank0/u_pool_port/pool_req_data[176]`` at 530.5 ps. The pool SRAMs'
+  clock pins are no longer the latest.
+* Cell shares: **CELL-SHARES PASS**. Hold buffers are 3.35% of the
+  partition's cell area, 4.26% of the top's and 3.56% of the whole (limit
+  under 8%). SLVT cells are 0.58%, 0.00% and 0.46% (limit 25%). Partition
+  utilization is 52.7% (floorplan target 54%), and every plain channel is
+  5.1 to 5.2 um (limit 12).

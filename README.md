@@ -11,147 +11,108 @@ register stages. The block is built in ASAP7 for 800 MHz at the slow corner
 
 ![Routed top level](doc/images/dht_engine_routed.png)
 
-The picture shows the routed top level of run `engine_route_I` (inputs
-of commit 3eae1c7, on the views of partition run `bank_route_K`), drawn from its final database by
-`scripts/layout_png.py`: the four
+The picture shows the routed top level of run `engine_route_J` (top
+inputs of commit 41dbc49, on the views of partition run `bank_route_M`),
+drawn from its final database by `scripts/layout_png.py`: the four
 partitions in a 2x2 array around the central cross, the two pool SRAMs in
 the vertical arm, and the top's own cells coloured by unit. Ingress and
 hash sit at the west end of the horizontal arm, the pool logic beside the
 pool SRAMs, and the bus registers at the north and south ends of the
-vertical arm. The partition of run `bank_route_K` (not signed off: its
-route has 86 violations at the lower left corner of the fourth SRAM from
-the west) is drawn from its final database in
-`doc/images/dht_bank_routed.png` by the same script, in this session
-(commit 3eae1c7's build).
+vertical arm. The partition of run `bank_route_M` is drawn from its final
+database in `doc/images/dht_bank_routed.png` by the same script.
 
 ## Status
 
-The design is **not signed off**, and the RTL is **not frozen**. Every
-run used 14 threads unless said otherwise. The figures below are from
-the commits named with each run; the last change to the flow on main is
-commit e2b3515 (a revert), and the repository's build inputs are those of
-commit 3eae1c7.
+Both levels are **signed off** on the runs below, and the project's own
+checks pass on them. The RTL is **not frozen**: the release run of
+`make signoff` from a clean checkout, which the freeze waits for, has not
+been run. Every flow run used 14 threads unless said otherwise.
 
-* Partition run `bank_route_K` (commit 3eae1c7, on the +30 ps input
-  minimum of commit 7eacf6f): sign-off `signoff run
-  signoff/dht_bank.toml -j 2 --record` gives **SIGNOFF FAIL**, 24 groups
-  passed. Setup is +6.2 ps at SS and hold +7.4 ps. Slack, electrical,
-  clocks, IR drop (0.212%), power, gate-level simulation, equivalence,
-  mutants and bench pass. Routing (86 violations), DRC (4 errors) and LVS
-  (9 shorts) fail. All of these misses lie at one spot, the lower left
-  corner of the SRAM `g_subbank[1].u_subbank/u_sram_low`, where the route
-  ECO's rounds jammed and the fix stage's reroute could not clear them
-  (`runs/bank_eco.rst` sections 11 and 14). The last partition that passed,
-  `bank_route_J` (commit 4861002), was built on the earlier input budget.
-* Three cures for that corner were tried in this session. None is on
-  main.
-  * Run `bank_route_L` (commit dc04985, reverted in fdb0829) cut the band
-    rows below each channel mouth. The jam moved below the cut, and the
-    ECO read setup -140.5 ps (section 12).
-  * The fix stage moved the cells near each violation out first (commit
-    e2bc41b, reverted in e2b3515). It left 19 violations, but 86 nets took
-    detours of more than 100 um. Sign-off then read setup -510 ps
-    (section 13).
-  * In a scratch session, the whole partition was routed again from a
-    new global route. That was clean after 9 iterations, but a scratch
-    timing script read setup -18.1 ps and hold -7.9 ps, against +18.4 and
-    +3.9 ps on K's last ECO round. A VT-swap-only repair in the same
-    kind of session (7 swaps, no wire changed) then read setup +32.0 ps,
-    with hold -6.1 ps left on one SRAM write-enable path made of RVT
-    cells. The change is kept on the branch `wip/fix-whole-route` until
-    that repair is part of the stage (section 14).
-* Top run `engine_route_I` on K's views (`runs/engine_route.rst` section
-  19, `runs/own_checks.rst` section 12). Its first detailed route and the
-  route after each ECO round were clean. The ECO took setup from -40.1 ps
-  to +10.5 ps; H, on J's views with the old budget, read -79.4 ps before
-  its ECO. A partial sign-off (the checks of F and G: no drc, ir, power,
-  antenna or function checks) meets setup and hold at every corner and
-  mode (+10.5 / +10.0 ps). It fails on 6 slew pins at SS, worst 570.4 ps,
-  and on the levels check, because the partition's sign-off fails. A
-  second partial run (`--only drc,ir,power,antenna`) passes DRC (0 errors
-  in 231 of 1,155 windows), IR drop (1.036%) and power (130.6 mW), and a
-  third passes bench, coverage, mutants, gate-level simulation,
-  equivalence, RTL and crossings. Between them, the three runs cover
-  every group of the top's sign-off.
-  Flat timing across both levels passes. The top-to-partition paths
-  that failed in G meet by +3.7 ps. The own clock check fails on skew
-  across the hierarchy, 120.7 ps against the 100 ps limit.
+* Partition run `bank_route_M` (flow inputs of commit cfbd9c4): `signoff
+  run signoff/dht_bank.toml -j 2 --record` at commit c0b61cf gives
+  **SIGNOFF PASS** (27 passed). Its fix stage routed K's route stage
+  database again as a whole, at 8 threads, and then repaired timing on
+  the extracted route. This cleared the SRAM corner where K had 86
+  violations (`runs/bank_eco.rst` section 15).
+* Top run `engine_route_J` (top inputs of commit 41dbc49, views of M):
+  `signoff run signoff/dht_engine.toml -j 14 --record` at commit 3a10b31
+  gives **SIGNOFF PASS** (29 passed), including the levels check on M.
+  The level balance now aims the top's clock 25 ps ahead of the
+  partitions, and each ECO round splits long nets still over the slew
+  limit (`runs/engine_route.rst` sections 20 and 21).
+* `make own-checks` on both sign-offs: 0 of 3 failed
+  (`runs/own_checks.rst` section 13). `make proofs` decides the top's two
+  surviving mutants (`doc/plan.rst` section 9.4).
 
-The targets against the measured results are listed below. The testbench,
-coverage and mutant figures come from commit 3666b69 (the partition's
-mutant figure from commit d835a87), the four-state and scan shift figures
-from commit b55058b, and the layout figures from the runs named in the
-table. The RTL has not changed since commit 3666b69.
+The targets against the measured results are listed below. The
+testbench, coverage and mutant figures come from the sign-off of run J,
+the four-state and scan shift figures from commit b55058b, and the layout
+figures from the runs named in the table. The RTL has not changed since
+commit 3666b69.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Operations per cycle, workload | at least 1.8 | 1.976 | `signoff run signoff/dht_engine.toml --only bench` |
+| Operations per cycle, workload | at least 1.8 | 1.976 | `signoff run signoff/dht_engine.toml` (J) |
 | First-bucket latency | at most 13 cycles | 11 | same |
 | Hot-bucket interval | at most 2.0 cycles | 2.000 | same |
 | Pass-through latency | exactly 4 cycles | 4 in every run | same |
-| Testbench runs | all pass | 12 of 12, and 3 of 3 of the partition testbench | same |
-| Line and branch coverage | 90% | lines 100%, branches 99.5% (top) and 99.1% (partition) | `--only coverage` |
-| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19, partition 30 / 20 (with its own partition testbench) | `--only mutants` |
-| Partition cells (3 entries) | about 22,000 (ceiling 44,000) | 31,471 instances with taps, after routing (bank_route_H2; H3's ECO adds about 100 cells, not counted) | `make bank-final` |
-| Partition utilization | 54% | 53.6% (bank_route_I sign-off; J has the same placement) | `signoff run signoff/dht_bank.toml` |
-| Top instances | about 16,000 cells of its own (ceiling 32,000) | 32,176 instances with taps after routing (engine_route_D) | `make engine-final` |
-| Partition setup, SS | met | +6.2 ps (bank_route_K sign-off, SIGNOFF FAIL on routing, DRC and LVS; J: +5.8 ps, SIGNOFF PASS, earlier input budget) | `signoff run signoff/dht_bank.toml` |
-| Partition hold, FF | met | +7.4 ps (bank_route_K sign-off) | same |
-| Partition routing, DRC and LVS | clean | fails: 86 route violations, 4 DRC errors in 40 of 196 windows, 9 LVS shorts, all at one SRAM corner (bank_route_K sign-off; J was clean) | same |
-| Partition slew, capacitance, clock slew | within limits | no pin over a limit; electrical and clocks pass; skew 66.3 ps (bank_route_K sign-off) | same |
-| Partition IR drop | 0.5% share of 2% | 0.212% (bank_route_K sign-off) | same |
-| Partition gate-level simulation, equivalence | pass | pass (bank_route_K sign-off) | same |
-| Top setup and hold, sign-off | met | met: setup +10.5 ps at SS, hold +10.0 ps at FF, every corner and mode (engine_route_I on bank_route_K's views, partial sign-off) | `signoff run signoff/dht_engine.toml` |
-| Top DRC, LVS, IR drop | clean, 1.5% share | DRC 0 errors in 231 of 1,155 windows, IR drop 1.036% (7.3 mV), power 130.6 mW, LVS clean, routing passes (engine_route_I, two partial sign-offs) | same |
-| Top slew and clock slew | within limits | 6 pins over at SS (worst place10273/A, 570.4 ps); clocks pass, clock slew 53.3 ps, skew 65.5 ps (engine_route_I, partial) | same |
-| Flat timing, both levels, SS and FF, both modes | met | met: FLAT-TIMING PASS; top to partition +3.7 ps setup at SS (G: -61.3 ps), inside each partition +6.2 ps, worst hold 2.7 ps at FF (engine_route_I with bank_route_K) | `make own-checks` |
-| Hold buffers | under 8% of cell area | partition 3.35%, top 4.57%, whole 3.63% (same) | `make own-checks` |
-| SLVT cells | at most 25% | partition 0.56%, top 0.00%, whole 0.44% (same) | `make own-checks` |
-| Tap spread, insertion, skew (SS) | 20 ps, 595 ps, 100 ps | 8.3, 566.3 ps met; skew **120.7 ps fails**, to the clock pin of pool SRAM `g_sram[1]` (same) | `make own-checks` |
-| Plain channels | at most 12 um | 5.1 to 5.2 um (same) | `make own-checks` |
+| Testbench runs | all pass | bench 15 of 15 items (top) and 15 of 15 (partition) | sign-offs of J and M |
+| Line and branch coverage | 90% | lines 100%, branches 99.5% (top) and 99.1% (partition) | sign-offs of J and M |
+| Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19 (96.7% / 95.0%), partition 30 / 20 | same |
+| Surviving mutants | decided | both top survivors decided in SymbiYosys: one proved equivalent, one equivalent under the partitions' credit rule, which is proved on the partition's side | `make proofs` |
+| Partition cells (3 entries) | about 22,000 (ceiling 44,000) | 28,386 after routing (cell shares on M) | `make own-checks` |
+| Top cells | about 16,000 of its own (ceiling 32,000) | 30,495 placed, 111,175 over all levels (sign-off of J) | `signoff run signoff/dht_engine.toml` |
+| Partition utilization | 54% | 52.7% (outline 138.024 um square, 4,086.1 um2 of cells) | sign-off of M |
+| Partition setup, SS / hold, FF | met | +18.8 ps / +5.2 ps | same |
+| Partition routing, DRC, LVS | clean | 0 route violations, 0 DRC errors in 40 of 196 windows, LVS clean | same |
+| Partition slew, capacitance, clocks | within limits | no pin over a limit; skew 69.1 ps, clock slew 39.5 ps | same |
+| Partition IR drop | 0.5% share of 2% | 0.218% | same |
+| Top die | | 346.464 x 326.430 um, 113,096.2 um2; 4,693.5 um2 of the top's own cells | sign-off of J |
+| Top setup, SS / hold, FF | met | +10.6 ps (`rst_n` to `u_ingress0/noc_ready`) / +9.3 ps, every corner and mode | same |
+| Top DRC, LVS, routing | clean | 0 DRC errors in 231 of 1,155 windows, LVS clean, 0 route violations | same |
+| Top slew, capacitance, clocks | within limits | no pin over a limit (worst slew 312.9 ps of 320); skew 59.7 ps, clock slew 47.2 ps | same |
+| Top IR drop, power | 1.5% share | 1.072% (7.5 mV); 130.2 mW on the TT workload, 116.1 mW of it in the macros | same |
+| Flat timing, both levels, SS and FF, both modes | met | FLAT-TIMING PASS; worst setup +2.7 ps (input `rst_n`), top to partition +52.1 ps, worst hold 5.2 ps at FF inside a partition | `make own-checks` on J and M |
+| Hold buffers | under 8% of cell area | partition 3.35%, top 4.26%, whole 3.56% | same |
+| SLVT cells | at most 25% | partition 0.58%, top 0.00%, whole 0.46% | same |
+| Tap spread, insertion, skew (SS) | 20 ps, 595 ps, 100 ps | 5.3, 530.5, 85.2 ps | same |
+| Plain channels | at most 12 um | 5.1 to 5.2 um | same |
 | Protocol models | no error | no error, 3 runs | `make model` |
 | Four-state reset, Icarus | no unknown control output | none, top and partition | `make four-state` |
 | Scan shift through every chain | each chain shifts at its length | 20 of 20 chains on placed netlists; the partition's 4 of 4 on its routed netlist (bank_route_G5) | `make scan-shift`, and `make scan-shift-bank CHECK_BANK_ODB=build/dht_bank/results/6_final.odb` |
 
-Open items, each in `signoff/pending` with its figure where sign-off
-judges it:
+`signoff/pending` is empty. Open items and known weaknesses:
 
-* The partition's SRAM corner: routing, DRC and LVS of `bank_route_K`
-  fail there (pending rows `dht_bank:routing`, `dht_bank:drc`,
-  `dht_bank:lvs`). The next step is the whole route of the branch
-  `wip/fix-whole-route` followed by a timing repair that keeps the wires.
-  In scratch sessions on the whole-routed database, `repair_timing`
-  stopped with a segmentation fault, both when limited to VT swaps and
-  when run plainly, also with the design loaded through the flow. Unlike
-  the route ECO, those sessions had no global route, so the setup is the
-  suspect. This was not traced.
-* The top (run `engine_route_I`): 6 slew pins at SS (pending row
-  `dht_engine:electrical`), the levels check on the partition's fail
-  (`dht_engine:levels`), skew across the hierarchy 120.7 ps
-  (`clock_targets`). The top's sign-off of I was split into three
-  partial runs; a single full run is still to come.
+* A release run of `make signoff` from a clean checkout, and then RTL
+  freeze. From this session's stage times it takes about 4 to 5 hours:
+  the partition's route about 2 hours and its fix stage 1 hour, the top
+  66 minutes, and the sign-offs 35 and 17 minutes. M and J were built
+  stage by stage, M from K's route stage database, so that the release
+  run also shows whether the stages repeat.
+* The sign-off's LVS has no device extraction for this kit: it traces the
+  GDS's metal and vias to the cells' pins. DRC runs on a drawn share of
+  the windows (40 of 196 in the partition, 231 of 1,155 at the top).
+* The tightest path of the design is the reset input `rst_n` into
+  `u_ingress0/noc_ready`: +2.7 ps in flat timing and +10.6 ps in the
+  top's sign-off at SS. It was not traced.
+* The partition's hold buffers stay 0.35 points above their 3% budget,
+  well inside the 8% limit (review row R8).
+* In the partition's fix stage, the 75 nets that repair touched had no
+  wire left to remove, although the extraction just before read them
+  routed. The router routed them again and sign-off found no open or
+  short. Not traced (`runs/bank_eco.rst` section 15).
 * The route ECO gives the nets that its repair makes no parasitics
-  (EST-0027, wire load models with no wire in ASAP7), so its buffers on
-  long wires are judged by their pins alone. A global-route estimate read
-  into each round stopped on the round's clock-pin buffer (EST-0104); no
-  working order has been found.
-* Global-route parasitics are optimistic against extraction after
-  routing. On the failing paths the gap was 51 to 65 ps in runs H and J,
-  and 110 ps on the claim stage's path into `pool_req_data` in run L
-  (-28.1 against -138.2 ps). Repair before routing therefore aims at the
-  wrong figure. This was read, not mended.
-* The SRAM clock buffers may share one clock feed (run L's first global
-  route: both on `clknet_leaf_5_clk`, with the SRAM clocks 53 to 55 ps
-  later at FF). The one-feed rule was reverted with run L, so that K's
-  database stands. It is to come back with the next partition run.
-* A release run from a clean checkout takes about 3 to 4 hours of flow
-  at 14 threads plus sign-off, from J's, K's and H's stage times. It has
-  not been run.
-* RTL freeze with the outline, and a full `make signoff` from a clean
-  checkout.
-* Two mutants survive at the top. Each is argued, by tracing and by
-  enumerating states but not by proof, to change nothing at the ports
-  (`doc/plan.rst`, section 9.4).
+  (EST-0027), so it judges its new buffers on long wires by their pins
+  alone. The top's slew split covers the cases that came out over the
+  limit in runs I and J. Global-route parasitics also read 51 to 110 ps
+  more optimistic than the extraction on the failing paths of earlier
+  runs. Both were read, not mended.
+* The rule that puts a partition's two SRAM clock buffers on separate
+  feeds (run L) is not on main. M's clock slew and skew pass without it.
+* The fix stage's extraction and timing procedures repeat those of the
+  route ECO. Moving them into the shared library would change the route
+  stage's inputs and rerun the partition's route, so it waits for the
+  next change to that stage.
 
 ## Using the repository
 
@@ -165,6 +126,7 @@ project's sign-off, and only its SIGNOFF PASS counts as signed off.
 | Verilator 5 | testbench and lint |
 | Icarus Verilog | four-state simulation |
 | KLayout | GDS and layout views |
+| SymbiYosys with Yices 2 | the mutant and credit-rule proofs |
 | rumur (Debian's package) | the Murphi protocol models, outside CI |
 
 The main targets are listed below. `make ci` is the test command, and CI
@@ -172,14 +134,15 @@ runs it through `.ci/run`.
 
 | Target | What it does |
 |---|---|
-| `make ci` | testbench, coverage and mutants at both levels; the partition through placement with its floorplan and scan check; the top's synthesis on the placed partition's views; early sign-off of both levels; the four-state and scan shift checks with their bad cases |
+| `make ci` | testbench, coverage and mutants at both levels; the partition through placement with its floorplan and scan check; the top's synthesis on the placed partition's views; early sign-off of both levels; the mutant proofs; the four-state and scan shift checks with their bad cases |
 | `make bench` | every testbench run, with Verilator directly |
 | `make bench-entries` | hot-bucket and workload runs at 2 and 8 entries |
 | `make model` | the Murphi models of the protocol |
 | `make four-state`, `make scan-shift` | the project's own reset and scan checks; `-fails` targets show each failing on its bad case |
-| `make bank-place`, `make bank-grt`, `make bank-route`, `make bank-fix`, `make bank-final`, `make bank-abstract` | the partition by stage (the fix stage routes again the nets that the route stage left in violation), and its abstract (one corner a session) |
+| `make bank-place`, `make bank-grt`, `make bank-route`, `make bank-fix`, `make bank-final`, `make bank-abstract` | the partition by stage (its fix stage routes the whole partition again and repairs timing on the extracted route), and its abstract (one corner a session) |
 | `make engine-place`, `make engine-grt`, `make engine-route`, `make engine-fix`, `make engine-final` | the top by stage, on the partition abstract |
 | `make own-checks`, `make own-checks-fail` | flat timing, clock targets and cell shares, and their bad cases |
+| `make proofs` | the SymbiYosys proofs of the top's surviving mutants and of the partitions' credit rule, with their bad cases |
 | `make pictures` | the layout pictures of the routed levels in `doc/images` |
 | `make signoff` | the whole sign-off of both levels; it fails until both are routed |
 
