@@ -670,7 +670,8 @@ miter of the original module and a copy with the mutant's one change, from
 a reset in the first cycle and with every other input free, and proves by
 k-induction that every output agrees. Bad cases, a mutant that does change
 the outputs and the credit rule dropped, must end with a counterexample,
-and a copy that no longer matches its RTL source stops the run. The
+and a mutant whose change no longer applies to its RTL source stops the
+run. The
 results are listed below (yices, 2 processes, 25 December).
 
 =========  ==========================================  =================================================

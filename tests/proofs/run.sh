@@ -9,7 +9,15 @@ proofs="$(cd "$(dirname "$0")" && pwd)"
 output="${1:-build/proofs}"
 mkdir -p "$output"
 output="$(cd "$output" && pwd)"
-cd "$proofs"
+
+# The mutant copies are made from the RTL in a tree of their own, which
+# keeps the .sby files' relative paths
+tree="$output/tree"
+rm -rf "$tree"
+mkdir -p "$tree/tests"
+cp -r "$proofs" "$tree/tests/proofs"
+ln -s "$proofs/../../rtl" "$tree/rtl"
+cd "$tree/tests/proofs"
 
 # -----------------------------------------------------------------------------
 # Expected results
@@ -35,11 +43,11 @@ must_fail="dht_dispatch_mutant24
            dht_pool_bad98"
 
 # -----------------------------------------------------------------------------
-# Copies against the RTL
+# Mutant copies
 # -----------------------------------------------------------------------------
-# Each mutant copy must differ from its RTL source only in its banner, its
-# module name and its own change of at most two lines, so that an RTL edit
-# stops the proofs instead of proving a stale copy.
+# Each copy is its RTL source with the change in mutants/, applied with no
+# fuzz, so that an RTL edit round a mutant stops the proofs instead of
+# proving a stale copy.
 failed=0
 for pair in dht_dispatch_mutant24:top/dht_dispatch \
             dht_dispatch_bad24:top/dht_dispatch \
@@ -50,9 +58,10 @@ for pair in dht_dispatch_mutant24:top/dht_dispatch \
             dht_issue_no_valid:bank/dht_issue; do
   copy="${pair%:*}"
   source_file="../../rtl/${pair#*:}.sv"
-  changed="$(diff <(sed '2d;5d' "$source_file") <(sed '2d;5d' "$copy.sv") | grep -c '^[<>]' || true)"
-  if [ "$changed" -lt 1 ] || [ "$changed" -gt 2 ]; then
-    printf '%-36s stale: %s lines differ from %s\n' "$copy" "$changed" "$source_file"
+  if ! patch --quiet --fuzz=0 --reject-file=- -o "$copy.sv" "$source_file" "mutants/$copy.patch" \
+       > "$output/$copy.patch.log" 2>&1; then
+    printf '%-36s stale: mutants/%s.patch does not apply to %s\n' "$copy" "$copy" "$source_file"
+    rm -f "$copy.sv"
     failed=$((failed + 1))
   fi
 done
