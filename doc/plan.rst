@@ -664,15 +664,16 @@ testbench now catches the one in ``dht_ring_tx``: with the ring credits held
 back, probes wait in the ring transmitter while the rest of the partition is
 empty, and ``cfg_idle`` must stay low. On a copy of the RTL with the mutant
 applied, the table test fails with ``cfg_idle`` high while two ring
-operations wait for credits. The two survivors at the top are decided formally at the level of their
+operations wait for credits.
+
+The two survivors at the top are decided formally at the level of their
 module (``make proofs``, ``tests/proofs``). Each SymbiYosys run builds a
 miter of the original module and a copy with the mutant's one change, from
 a reset in the first cycle and with every other input free, and proves by
 k-induction that every output agrees. Bad cases, a mutant that does change
 the outputs and the credit rule dropped, must end with a counterexample,
 and a mutant whose change no longer applies to its RTL source stops the
-run. The
-results are listed below (yices, 2 processes, 25 December).
+run. The results are listed below (yices, 2 processes, 25 December).
 
 =========  ==========================================  =================================================
 Level      Mutant                                      Result
