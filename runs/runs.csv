@@ -75,3 +75,4 @@ bank_signoff_M2,c0b61cf,dht_bank,sign-off,18.8,,5.2,,0,4086.1,signoff run -j 2 -
 engine_route_J,41dbc49,dht_engine,detailed route and final,12.9,0,9.3,0,0,4693.5,views of bank_route_M; 25 ps level lead (top 33.9 ps ahead before balance; no buffer); first route 0 violations after 8 iterations; ECO one round: setup -70.8 to +12.9 ps; slew violators 31 to 0; 6 nets split; route after the round 0 violations; fix stage kept the route database; 04:29 to 05:35 UTC
 engine_signoff_J,3612617,dht_engine,sign-off,10.6,,9.3,,0,4693.5,signoff run -j 14 --record at 3612617: every check passed; fails only on the stale rows electrical and levels (removed in 3a10b31); worst slew 312.9 ps; skew 59.7 ps; IR 1.072%; power 130.2 mW; 05:35 to 05:52 UTC
 own_checks_J,3a10b31,both,own checks,2.7,,5.2,,,,make own-checks on the sign-offs of J and M: 0 of 3 failed; flat timing pass (inputs setup +2.7 ps on rst_n; from_top +52.1 ps; worst hold 5.2 ps at FF inside a partition); clock targets pass (skew 85.2 ps; tap spread 5.3 ps; insertion 530.5 ps); cell shares pass (hold buffers 3.35/4.26/3.56%)
+scan_shift_J,28b4175,both,scan shift (routed),,,,,,,make scan-shift on the final databases of J and M (CHECK_BUILD=build/checks_routed): 4 of 4 partition chains and 20 of 20 top chains traced and shifted; SCAN-SHIFT PASS; 06:43 to 06:53 UTC

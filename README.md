@@ -46,7 +46,7 @@ been run. Every flow run used 14 threads unless said otherwise.
 
 The targets against the measured results are listed below. The
 testbench, coverage and mutant figures come from the sign-off of run J,
-the four-state and scan shift figures from commit b55058b, and the layout
+the four-state figures from commit b55058b, the scan shift figures from the routed netlists of J and M, and the layout
 figures from the runs named in the table. The RTL has not changed since
 commit 3666b69.
 
@@ -79,7 +79,7 @@ commit 3666b69.
 | Plain channels | at most 12 um | 5.1 to 5.2 um | same |
 | Protocol models | no error | no error, 3 runs | `make model` |
 | Four-state reset, Icarus | no unknown control output | none, top and partition | `make four-state` |
-| Scan shift through every chain | each chain shifts at its length | 20 of 20 chains on placed netlists; the partition's 4 of 4 on its routed netlist (bank_route_G5) | `make scan-shift`, and `make scan-shift-bank CHECK_BANK_ODB=build/dht_bank/results/6_final.odb` |
+| Scan shift through every chain | each chain shifts at its length | 20 of 20 chains on the routed netlists of J and M, and the partition's 4 of 4 | `make scan-shift CHECK_BANK_ODB=build/dht_bank/results/6_final.odb CHECK_ENGINE_ODB=build/dht_engine/results/6_final.odb CHECK_BUILD=build/checks_routed` |
 
 `signoff/pending` is empty. Open items and known weaknesses:
 
