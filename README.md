@@ -46,8 +46,9 @@ been run. Every flow run used 14 threads unless said otherwise.
 
 The targets against the measured results are listed below. The
 testbench, coverage and mutant figures come from the sign-off of run J,
-the four-state figures from commit b55058b, the scan shift figures from the routed netlists of J and M, and the layout
-figures from the runs named in the table. The RTL has not changed since
+the four-state figures from commit b55058b, the scan shift figures from
+the routed netlists of J and M, and the layout figures from the runs
+named in the table. The RTL has not changed since
 commit 3666b69.
 
 | Target | Limit | Measured | Run |
@@ -94,7 +95,8 @@ commit 3666b69.
   the windows (40 of 196 in the partition, 231 of 1,155 at the top).
 * The tightest path of the design is the reset input `rst_n` into
   `u_ingress0/noc_ready`: +2.7 ps in flat timing and +10.6 ps in the
-  top's sign-off at SS. It was not traced.
+  top's sign-off at SS. Hold repair put a 180 ps delay cell
+  (`hold14973`, HB4xp67) on `rst_n`. It was not traced further.
 * The partition's hold buffers stay 0.35 points above their 3% budget,
   well inside the 8% limit (review row R8).
 * In the partition's fix stage, the 75 nets that repair touched had no
