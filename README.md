@@ -101,8 +101,10 @@ commit 3666b69.
   well inside the 8% limit (review row R8).
 * In the partition's fix stage, the 75 nets that repair touched had no
   wire left to remove, although the extraction just before read them
-  routed. The router routed them again and sign-off found no open or
-  short. Not traced (`runs/bank_eco.rst` section 15).
+  routed. The route ECO shows the same after a second route in one
+  session (K's round 2: 39 nets touched, wires of 0 removed). The router
+  routed them again and sign-off found no open or short. Not traced
+  (`runs/bank_eco.rst` section 15).
 * The route ECO gives the nets that its repair makes no parasitics
   (EST-0027), so it judges its new buffers on long wires by their pins
   alone. The top's slew split covers the cases that came out over the
