@@ -714,3 +714,31 @@ commit c0b61cf (04:54 to 05:29 UTC), gave the partition's sign-off:
 
 Its figures are those of the table above. DRC ran on 40 of the 196
 windows that the deck draws, not on the whole die.
+
+16. A release probe: the partition from a clean checkout
+========================================================
+
+A fresh clone of commit 28b4175 ran ``make bank-route`` at 14 threads in
+a build folder of its own (06:45 to 08:09 UTC), to see whether the stages
+repeat run K, whose route stage database M was built on. The stage sums
+matched the main build's, except that the synthesis sum holds the
+absolute path of ``flow/lib/setup.tcl``, which differs between the two
+checkouts.
+
+=====================================  ==================================
+Stage                                  Against K
+=====================================  ==================================
+Synthesis netlist, ``1_synth.odb``     identical (file compare, SHA-1)
+Floorplan and placement databases      identical (SHA-1)
+Clock tree database ``4_cts.odb``      SHA-1 differs
+Global route database ``5_1_grt.odb``  identical (SHA-1)
+First detailed route                   same counts, 16,886 to 0 in 9
+ECO rounds                             same figures, -79.4 to +14.9 ps
+Router report after round 3            identical, 263 violations
+Route stage database ``5_route.odb``   SHA-1 differs
+=====================================  ==================================
+
+So the route stage repeats K in every figure and in the router's report,
+though two database files differ in their bytes. Where they differ was not
+read. The probe then ran the fix stage (``make bank-fix``, 8 threads) from
+08:13 UTC; its result is in the run table.
