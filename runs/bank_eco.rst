@@ -740,5 +740,8 @@ Route stage database ``5_route.odb``   SHA-1 differs
 
 So the route stage repeats K in every figure and in the router's report,
 though two database files differ in their bytes. Where they differ was not
-read. The probe then ran the fix stage (``make bank-fix``, 8 threads) from
-08:13 UTC; its result is in the run table.
+read. The probe then ran the fix stage (``make bank-fix``, 8 threads,
+08:13 to 09:02 UTC). It repeated M count for count (16,937 to 0 and 3,337
+to 0 violations, 41 cells changed) and ended at setup +18.8 ps and hold
++4.6 ps with no violation left. The probe was stopped there, before the
+final stage, the views and the top, at the session's landing.

@@ -87,9 +87,10 @@ commit 3666b69.
 * A release run of `make signoff` from a clean checkout, and then RTL
   freeze. From this session's stage times it takes about 4 to 5 hours:
   the partition's route about 2 hours and its fix stage 1 hour, the top
-  66 minutes, and the sign-offs 35 and 17 minutes. M and J were built
-  stage by stage, M from K's route stage database, so that the release
-  run also shows whether the stages repeat.
+  66 minutes, and the sign-offs 35 and 17 minutes. A probe from a fresh
+  clone of commit 28b4175 repeated K's route stage and M's fix stage
+  figure for figure and stopped there (`runs/bank_eco.rst` section 16);
+  the top and both sign-offs were not repeated from a clean checkout.
 * The sign-off's LVS has no device extraction for this kit: it traces the
   GDS's metal and vias to the cells' pins. DRC runs on a drawn share of
   the windows (40 of 196 in the partition, 231 of 1,155 at the top).
