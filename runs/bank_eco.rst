@@ -745,3 +745,35 @@ read. The probe then ran the fix stage (``make bank-fix``, 8 threads,
 to 0 violations, 41 cells changed) and ended at setup +18.8 ps and hold
 +4.6 ps with no violation left. The probe was stopped there, before the
 final stage, the views and the top, at the session's landing.
+
+17. Probe: where the touched nets' wires go
+===========================================
+
+Sections 11 and 15 left open why the route ECO's later rounds and the fix
+stage found no wire on the nets that repair had touched (``wires of 0
+removed``). Scratch sessions on M's database ``5_4_fix_routed.odb`` (one
+thread, SS views, 09:30 to 10:05 UTC on 2026-12-25) changed one cell,
+``u_claim/place4381`` (BUFx2 to BUFx3), and read the wire of its two nets
+after each step:
+
+=====================================================  ==================
+Step                                                   Wires of both nets
+=====================================================  ==================
+Database read: every one of 29,287 signal nets         present
+``swapMaster`` in odb, no incremental route open       present
+``disconnect`` and ``connect`` of the output pin       present
+``global_route -start_incremental``, then the swap     present
+``replace_cell``, ``estimate_parasitics``, timing      present
+``repair_timing -setup -sequence vt_swap`` (no move)   present
+``global_route -end_incremental -allow_congestion``    **removed**
+=====================================================  ==================
+
+So the global router's incremental update removes the detailed wires of
+every net that it has marked as changed, whether the flow removes them
+or not; the flow's own removal before ``-end_incremental`` is then only a
+second removal, and its count says how many wires were still there at
+that point. Sign-off's clean routing and LVS of M and J agree with that.
+What removed them earlier in the later rounds, before the flow's count,
+was not found: no step of the probe did so before ``-end_incremental``,
+and the probe did not repeat a repair that moves cells on a database
+routed in the same session. The messages are left as they are.

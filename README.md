@@ -101,11 +101,12 @@ commit 3666b69.
 * The partition's hold buffers stay 0.35 points above their 3% budget,
   well inside the 8% limit (review row R8).
 * In the partition's fix stage, the 75 nets that repair touched had no
-  wire left to remove, although the extraction just before read them
-  routed. The route ECO shows the same after a second route in one
-  session (K's round 2: 39 nets touched, wires of 0 removed). The router
-  routed them again and sign-off found no open or short. Not traced
-  (`runs/bank_eco.rst` section 15).
+  wire left to remove (K's route ECO round 2 likewise: 39 nets, wires of
+  0 removed). A probe showed that the global router's incremental update
+  removes the wires of every net it has marked as changed, so the flow's
+  own removal is a second one. What removed them before the flow's count
+  in those rounds was not found. Sign-off found no open or short
+  (`runs/bank_eco.rst` sections 15 and 17).
 * The route ECO gives the nets that its repair makes no parasitics
   (EST-0027), so it judges its new buffers on long wires by their pins
   alone. The top's slew split covers the cases that came out over the
