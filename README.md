@@ -97,7 +97,9 @@ commit 3666b69.
 * The tightest path of the design is the reset input `rst_n` into
   `u_ingress0/noc_ready`: +2.7 ps in flat timing and +10.6 ps in the
   top's sign-off at SS. Hold repair put a 180 ps delay cell
-  (`hold14973`, HB4xp67) on `rst_n`. It was not traced further.
+  (`hold14973`, HB4xp67) on `rst_n`, and every hold path through it keeps
+  at least 88.1 ps of slack at FF, more than the cell's own 75.1 ps there.
+  Removing it is an ECO not made (`runs/engine_route.rst` section 22).
 * The partition's hold buffers stay 0.35 points above their 3% budget,
   well inside the 8% limit (review row R8).
 * In the partition's fix stage, the 75 nets that repair touched had no
