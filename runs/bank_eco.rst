@@ -752,7 +752,7 @@ final stage, the views and the top, at the session's landing.
 Sections 11 and 15 left open why the route ECO's later rounds and the fix
 stage found no wire on the nets that repair had touched (``wires of 0
 removed``). Scratch sessions on M's database ``5_4_fix_routed.odb`` (one
-thread, SS views, 09:30 to 10:05 UTC on 2026-12-25) changed one cell,
+thread, SS views, 09:22 to 09:27 UTC on 2026-12-25) changed one cell,
 ``u_claim/place4381`` (BUFx2 to BUFx3), and read the wire of its two nets
 after each step:
 
