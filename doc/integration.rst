@@ -13,19 +13,29 @@ top's ports, which are specified in the interface specification.
 2. Hand-off views
 =================
 
-The views below are built by ``make`` from the committed sources. None of
-them is committed.
+The views below are built by ``make`` from the committed sources, and
+``make signoff`` builds all of them. None of them is committed; the layout
+pictures in ``doc/images`` are drawn from the routed databases.
 
-=========================================  ===============================================
-View                                       Target and location
-=========================================  ===============================================
-Partition abstract (LEF)                   ``make bank-abstract``, ``build/dht_bank/results``
-Partition Liberty, one per corner          ``make bank-abstract``, slow, typical and fast
-Partition GDS                              ``make bank-route`` (next milestone)
-Top database, GDS, netlist, SPEF, SDC      ``make engine-final`` (next milestone)
-Partition budgets                          ``constraints/dht_bank.func.sdc``
-H-tree script                              ``flow/dht_engine/htree.tcl`` (next milestone)
-=========================================  ===============================================
+==========================================  ==================  ==================================================
+View                                        Target              Location
+==========================================  ==================  ==================================================
+Partition abstract (LEF)                    ``bank-abstract``   ``build/dht_bank/results/dht_bank.lef``
+Partition Liberty, slow, typical and fast   ``bank-abstract``   ``build/dht_bank/results/dht_bank_{slow,typ,fast}.lib``
+Partition database, GDS, netlist            ``bank-final``      ``build/dht_bank/results/6_final.{odb,gds,v}``
+Top database, GDS, netlist, SDC             ``engine-final``    ``build/dht_engine/results/6_final.{odb,gds,v,sdc}``
+Extracted parasitics, SS, TT and FF         ``signoff``         ``build/signoff/{dht_engine,dht_bank}/parasitics``
+Partition budgets                           (source)            ``constraints/dht_bank.func.sdc``
+Top constraints, functional and shift       (source)            ``constraints/dht_engine.{func,shift}.sdc``
+H-tree script                               (source)            ``flow/dht_engine/htree.tcl``
+==========================================  ==================  ==================================================
+
+Each partition Liberty view is written in a session of its own, with only
+its corner loaded, from the committed partition SDC without a driving cell
+on the clock pin. The slow and typical views are written at a 320 ps
+transition on every data input, the kit's slew limit, and the fast view at
+the SDC's BUFx4 driver. Every input pin but the clock carries a 320 ps
+``max_transition``.
 
 3. Placement at the chip level
 ==============================
