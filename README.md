@@ -152,7 +152,7 @@ runs it through `.ci/run`.
 | `make own-checks`, `make own-checks-fail` | flat timing, clock targets and cell shares, and their bad cases |
 | `make proofs` | the SymbiYosys proofs of the top's surviving mutants and of the partitions' credit rule, with their bad cases |
 | `make pictures` | the layout pictures of the routed levels in `doc/images` |
-| `make signoff` | the whole sign-off of both levels; it fails until both are routed |
+| `make signoff` | builds both levels to GDS with the partition's views where they are not built yet, then runs the four-state and scan shift checks on the routed netlists, the sign-off of both levels and the own checks; each step runs after a failure too, and the last line counts the failed steps |
 
 `build/` holds every result and is never committed. Each flow stage reruns
 when the content of its inputs changes.
