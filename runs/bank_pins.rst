@@ -5,20 +5,20 @@ Run record: east pins, rail vias, ECO stage, pin strip
 1. Runs
 =======
 
-============  =========  ====================================================
-Run           Commit     What changed against the run before
-============  =========  ====================================================
-bank_route_H  d317a84    east pins on every second M4 track, request pins
-                         nearest the band; SRAM power grid halo 0.5 um; slew
-                         and capacitance repair on global route parasitics
-                         (20% margins), setup margin 10 ps; detailed route
-                         up to 15 rounds
-(ECO stage)   5c7f634    ``eco.tcl`` after the detailed route, run on H's
-                         route
-bank_route_H2 420d624    a partial placement blockage (60% of the sites) in a
-                         12 um strip along the east edge, removed before
-                         legalization
-============  =========  ====================================================
+=============  =========  ====================================================
+Run            Commit     What changed against the run before
+=============  =========  ====================================================
+bank_route_H   d317a84    east pins on every second M4 track, request pins
+                          nearest the band; SRAM power grid halo 0.5 um; slew
+                          and capacitance repair on global route parasitics
+                          (20% margins), setup margin 10 ps; detailed route
+                          up to 15 rounds
+(ECO stage)    5c7f634    ``eco.tcl`` after the detailed route, run on H's
+                          route
+bank_route_H2  420d624    a partial placement blockage (60% of the sites) in a
+                          12 um strip along the east edge, removed before
+                          legalization
+=============  =========  ====================================================
 
 Each ran with ``make`` at 8 threads. H ran from synthesis in
 ``build/dht_bank``; H2 from synthesis in its own folder

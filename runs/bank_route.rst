@@ -18,21 +18,21 @@ bank_route_F  5310e7e   SRAM write data drivers moved to the band; SRAM clocks f
                         at the median register arrival
 ============  ========  ===========================================================
 
-=====================================  ==============  ==============
-Figure                                 bank_route_E    bank_route_F
-=====================================  ==============  ==============
-Cells after global routing             31,079          30,890
-Standard cell area, um2 (global route) 4,243.7         4,226.6
-Utilization (global route)             53.4%           53.3%
-Hold endpoints before repair           1,623           1,398
-Hold buffers inserted (clock tree)     2,968           2,784
-Global route overflow (M2 / M4 / M5)   553 (543/9/1)   3 (0/3/0)
-SRAM clock arrival, SS                 338 and 384 ps  280 and 281 ps
-Register clock median, SS              282 ps          280 ps
-Setup WNS / TNS, SS (global route)     -140 / -4,968   -145 / -24,722
-Hold WNS, FF (global route)            -43.6 ps        -13.7 ps
-Setup violating endpoints (GR)         185             625
-=====================================  ==============  ==============
+======================================  ==============  ==============
+Figure                                  bank_route_E    bank_route_F
+======================================  ==============  ==============
+Cells after global routing              31,079          30,890
+Standard cell area, um2 (global route)  4,243.7         4,226.6
+Utilization (global route)              53.4%           53.3%
+Hold endpoints before repair            1,623           1,398
+Hold buffers inserted (clock tree)      2,968           2,784
+Global route overflow (M2 / M4 / M5)    553 (543/9/1)   3 (0/3/0)
+SRAM clock arrival, SS                  338 and 384 ps  280 and 281 ps
+Register clock median, SS               282 ps          280 ps
+Setup WNS / TNS, SS (global route)      -140 / -4,968   -145 / -24,722
+Hold WNS, FF (global route)             -43.6 ps        -13.7 ps
+Setup violating endpoints (GR)          185             625
+======================================  ==============  ==============
 
 2. What the runs showed
 =======================
