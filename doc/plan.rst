@@ -326,16 +326,16 @@ legalization, since the nearest row would otherwise lie in the east column
 behind the SRAMs. The pin sides are listed below, in the partition's own
 frame.
 
-=====================================================  ==============================
-Pins                                                   Edge
-=====================================================  ==============================
+=======================================================  ===============================
+Pins                                                     Edge
+=======================================================  ===============================
 ``rsp*``, ``rst_n``, ``bank_id``, ``cfg_*``, ``scan_*``  south, east of ``clk``
-``req*``                                               south, west of ``clk``
-``clk``                                                south, at the midpoint
-``pool_*``                                             east
-``ring_out_*``                                         east, next to the inner corner
-``ring_in_*``                                          south, next to the inner corner
-=====================================================  ==============================
+``req*``                                                 south, west of ``clk``
+``clk``                                                  south, at the midpoint
+``pool_*``                                               east
+``ring_out_*``                                           east, next to the inner corner
+``ring_in_*``                                            south, next to the inner corner
+=======================================================  ===============================
 
 With this choice every ring link spans only one arm of the cross in all four
 placements. The east pins take every second M4 track: the 99 ring output
@@ -736,3 +736,30 @@ The four-state check runs on the RTL, where Icarus takes the else branch of an
 unknown condition, so it can hide unknowns that a gate-level run would show.
 ``make signoff`` runs the scan shift check on the routed netlists, and CI on
 the placed partition, both with zero-delay cell models.
+
+10. RTL freeze
+==============
+
+The RTL is frozen. The design sources (``rtl/`` and the SRAM models in
+``models/``) last changed in commit e794b15, and a release run of
+``make signoff`` from a clean checkout of commit 550e483 gave SIGNOFF
+PASS at both levels with the project's own checks passing
+(runs/release.rst, section 1). From now on an RTL change needs a reason
+from a report, a review or a failing test, and its commit message gives
+that reason. No script checks this rule; it is kept by the commits.
+
+The outline of the frozen design, from the sign-offs of that run:
+
+=========================  ===================  ===============  ===================  ===============
+Outline                    Size (um)            Area (um2)       Core (um)            Core area (um2)
+=========================  ===================  ===============  ===================  ===============
+Die, ``dht_engine``        346.464 x 326.430    113,096.2        336.096 x 316.170    106,263.5
+Partition, ``dht_bank``    138.024 x 138.024    19,050.6         136.080 x 135.810    18,481.0
+=========================  ===================  ===============  ===================  ===============
+
+The partition outline is the one that the 54% utilization target gives
+(section 5.1): the plan's 132 um reached 54% after placement but left no
+room for the clock tree and the hold buffers. At 138.024 um, on the pin
+grid of section 5.1, the partition fills 50.7% of its core after
+placement and 52.7% after routing, against the target of 54%. The die
+follows from the partition outline, the two arms and the 5 um margins.

@@ -77,3 +77,4 @@ engine_signoff_J,3612617,dht_engine,sign-off,10.6,,9.3,,0,4693.5,signoff run -j 
 own_checks_J,3a10b31,both,own checks,2.7,,5.2,,,,make own-checks on the sign-offs of J and M: 0 of 3 failed; flat timing pass (inputs setup +2.7 ps on rst_n; from_top +52.1 ps; worst hold 5.2 ps at FF inside a partition); clock targets pass (skew 85.2 ps; tap spread 5.3 ps; insertion 530.5 ps); cell shares pass (hold buffers 3.35/4.26/3.56%)
 scan_shift_J,28b4175,both,scan shift (routed),,,,,,,make scan-shift on the final databases of J and M (CHECK_BUILD=build/checks_routed): 4 of 4 partition chains and 20 of 20 top chains traced and shifted; SCAN-SHIFT PASS; 06:43 to 06:53 UTC
 release_probe_1,28b4175,dht_bank,synthesis to fix stage (clean clone),18.8,0,4.6,0,0,,fresh clone; make bank-route then make bank-fix; netlist placement and global route databases identical to K; route stage figures and router report identical (263 violations); fix stage repeated M count for count (setup +18.8 ps hold +4.6 ps; no violation); stopped before final; 06:45 to 09:02 UTC
+release_1,550e483,both,make signoff (clean clone),10.6,0,5.2,0,0,,fresh clone; make signoff 09:21:36 to 13:52:25 UTC; 0 of 5 steps failed; SIGNOFF PASS dht_bank (27) and dht_engine (29); own checks 0 of 3 failed; netlists DEF SPEF views and every sign-off figure identical to M and J

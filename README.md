@@ -24,9 +24,14 @@ database in `doc/images/dht_bank_routed.png` by the same script.
 ## Status
 
 Both levels are **signed off** on the runs below, and the project's own
-checks pass on them. The RTL is **not frozen**: the release run of
-`make signoff` from a clean checkout, which the freeze waits for, has not
-been run. Every flow run used 14 threads unless said otherwise.
+checks pass on them. The **RTL is frozen** (`doc/plan.rst` section 10):
+a release run of `make signoff` from a clean checkout of commit 550e483,
+in an empty build folder, ended with `make signoff: 0 of 5 steps failed`
+in 4 h 31 min, and repeated runs M and J in every netlist, view and
+sign-off figure (`runs/release.rst` section 1). The RTL last changed in
+commit e794b15; from the freeze on, an RTL change needs a reason from a
+report, a review or a failing test, given in its commit. Every flow run
+used 14 threads unless said otherwise.
 
 * Partition run `bank_route_M` (flow inputs of commit cfbd9c4): `signoff
   run signoff/dht_bank.toml -j 2 --record` at commit c0b61cf gives
@@ -48,8 +53,9 @@ The targets against the measured results are listed below. The
 testbench, coverage and mutant figures come from the sign-off of run J,
 the four-state figures from commit b55058b, the scan shift figures from
 the routed netlists of J and M, and the layout figures from the runs
-named in the table. The RTL has not changed since
-commit 3666b69.
+named in the table. The release run repeated the sign-off, four-state,
+scan shift and own-check figures; the protocol models and the proofs are
+not part of `make signoff` and were not rerun in it.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
@@ -63,12 +69,12 @@ commit 3666b69.
 | Surviving mutants | decided | both top survivors decided in SymbiYosys: one proved equivalent, one equivalent under the partitions' credit rule, which is proved on the partition's side | `make proofs` |
 | Partition cells (3 entries) | about 22,000 (ceiling 44,000) | 28,386 after routing (cell shares on M) | `make own-checks` |
 | Top cells | about 16,000 of its own (ceiling 32,000) | 30,495 placed, 111,175 over all levels (sign-off of J) | `signoff run signoff/dht_engine.toml` |
-| Partition utilization | 54% | 52.7% (outline 138.024 um square, 4,086.1 um2 of cells) | sign-off of M |
+| Partition utilization | 54% | 52.7% of the core (frozen outline 138.024 um square, 19,050.6 um2; 4,086.1 um2 of cells) | sign-off of M |
 | Partition setup, SS / hold, FF | met | +18.8 ps / +5.2 ps | same |
 | Partition routing, DRC, LVS | clean | 0 route violations, 0 DRC errors in 40 of 196 windows, LVS clean | same |
 | Partition slew, capacitance, clocks | within limits | no pin over a limit; skew 69.1 ps, clock slew 39.5 ps | same |
 | Partition IR drop | 0.5% share of 2% | 0.218% | same |
-| Top die | | 346.464 x 326.430 um, 113,096.2 um2; 4,693.5 um2 of the top's own cells | sign-off of J |
+| Top die | | frozen outline 346.464 x 326.430 um, 113,096.2 um2; 4,693.5 um2 of the top's own cells | sign-off of J |
 | Top setup, SS / hold, FF | met | +10.6 ps (`rst_n` to `u_ingress0/noc_ready`) / +9.3 ps, every corner and mode | same |
 | Top DRC, LVS, routing | clean | 0 DRC errors in 231 of 1,155 windows, LVS clean, 0 route violations | same |
 | Top slew, capacitance, clocks | within limits | no pin over a limit (worst slew 312.9 ps of 320); skew 59.7 ps, clock slew 47.2 ps | same |
@@ -84,13 +90,6 @@ commit 3666b69.
 
 `signoff/pending` is empty. Open items and known weaknesses:
 
-* A release run of `make signoff` from a clean checkout, and then RTL
-  freeze. From this session's stage times it takes about 4 to 5 hours:
-  the partition's route about 2 hours and its fix stage 1 hour, the top
-  66 minutes, and the sign-offs 35 and 17 minutes. A probe from a fresh
-  clone of commit 28b4175 repeated K's route stage and M's fix stage
-  figure for figure and stopped there (`runs/bank_eco.rst` section 16);
-  the top and both sign-offs were not repeated from a clean checkout.
 * The sign-off's LVS has no device extraction for this kit: it traces the
   GDS's metal and vias to the cells' pins. DRC runs on a drawn share of
   the windows (40 of 196 in the partition, 231 of 1,155 at the top).
