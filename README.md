@@ -116,6 +116,15 @@ not part of `make signoff` and were not rerun in it.
   runs. Both were read, not mended.
 * The rule that puts a partition's two SRAM clock buffers on separate
   feeds (run L) is not on main. M's clock slew and skew pass without it.
+* No script checks the freeze rule (a reason in each later commit that
+  changes `rtl/` or `models/`); it is kept by the commits.
+* The release run's sign-offs rated the lock check not applicable, since
+  the clone had no lock folder beside it; the sign-offs of M and J, on the
+  same limit files, passed it.
+* The synthesis stage's sum holds the absolute path of
+  `flow/lib/setup.tcl`, so a checkout at another path reruns synthesis
+  even with the same content. Every later stage then found its inputs
+  unchanged in content and gave the same results (`runs/release.rst`).
 * The fix stage's extraction and timing procedures repeat those of the
   route ECO. Moving them into the shared library would change the route
   stage's inputs and rerun the partition's route, so it waits for the
