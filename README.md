@@ -122,9 +122,9 @@ not part of `make signoff` and were not rerun in it.
   the clone had no lock folder beside it; the sign-offs of M and J, on the
   same limit files, passed it.
 * The synthesis stage's sum holds the absolute path of
-  `flow/lib/setup.tcl`, so a checkout at another path reruns synthesis
-  even with the same content. Every later stage then found its inputs
-  unchanged in content and gave the same results (`runs/release.rst`).
+  `flow/lib/setup.tcl`, so a build used from a checkout at another path
+  reruns synthesis even where nothing changed. A release run starts from
+  an empty build folder and is not affected.
 * The fix stage's extraction and timing procedures repeat those of the
   route ECO. Moving them into the shared library would change the route
   stage's inputs and rerun the partition's route, so it waits for the
