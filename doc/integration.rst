@@ -53,9 +53,11 @@ registers.
 
 ``clk`` is the only clock. ``rst_n`` is synchronous and needs no minimum
 pulse width, because the block stretches any low sample to at least 16
-cycles. After reset the block empties its table for about 270 cycles before
-it raises ready. The twenty scan chains start and end at the north edge. In
-scan shift ``scan_en`` is held at 1, and a reset must follow a shift.
+cycles. After reset the block empties its table before it raises ready.
+The edge on which the first request can transfer is given in section 7
+(Reset) of the interface specification. The twenty scan chains start and
+end at the north edge. In scan shift ``scan_en`` is held at 1, and a reset
+must follow a shift.
 
 5. Power
 ========

@@ -211,7 +211,7 @@ Different keys, same bucket                 both take effect; which claims the l
                                             follows acceptance order
 Keys of one bucket and keys probing into    order free; every insert that finds room on
 it over the ring                            its path succeeds
-Pool allocations by different partitions    order free, including which bucket each
+Pool allocations                            order free, including which bucket each
                                             receives and which insert gets FULL when
                                             the pool runs out
 Responses                                   order free, on either channel; source and
@@ -222,8 +222,13 @@ Barrier on channel 0 with an operation on   the channel 1 operation takes effect
 channel 1, same cycle                       the barrier
 Operation accepted after a barrier          takes effect after the barrier, with the
                                             new seed
+Configuration accesses to one register      take effect in acceptance order
 Configuration write and later operations    operations accepted after its response see
-                                            the new value; earlier ones may see either
+                                            the new value; earlier ones may see either;
+                                            on one key, once an operation sees the new
+                                            value, every later one does; a walk in
+                                            progress may take up a new PROBE_LIMIT at
+                                            any visit
 ==========================================  =====================================================
 
 6. Configuration
@@ -255,13 +260,15 @@ ENABLE                      0x008   4      0xF          bit 0 engine, 1 ring, 2 
 CLEAR                       0x00C   0      none         a write empties the table; a barrier;
                                                         reads return 0
 ACCEPTED                    0x010   32     0            requests accepted, configuration
-                                                        packets included
+                                                        packets included; a read includes
+                                                        every request accepted before it
 POOL_ALLOCS                 0x014   32     0            pool buckets allocated
 LOOKUPS (partition p)       +0x00   32     0            lookups whose home bucket is in p
 INSERTS (partition p)       +0x04   32     0            inserts whose home bucket is in p
 HITS (partition p)          +0x08   32     0            HIT and UPDATED answers given by p
 PROBES (partition p)        +0x0C   32     0            operations p sent over the ring
-POOL_VISITS (partition p)   +0x10   32     0            pool buckets read by p
+POOL_VISITS (partition p)   +0x10   32     0            pool buckets read by p; an allocated
+                                                        bucket is not counted
 FULLS (partition p)         +0x14   32     0            FULL answers given by p
 ==========================  ======  =====  ===========  =========================================
 
@@ -270,8 +277,11 @@ operation ends. An answer from a pool bucket is given by the partition of
 the probe bucket that heads its chain. DISABLED and ERROR answers are counted
 in ACCEPTED only. The configuration packet that reads or writes ACCEPTED is
 itself counted before the read. A write to ENABLE is counted under the
-value that ENABLE had before the write. A counter written in the same cycle
-as it counts takes the written value.
+value that ENABLE had before the write, and a packet accepted before the
+response of an earlier ENABLE write may be counted under either value. A
+counter written in the same cycle as it counts takes the written value. A
+write to a partition counter or to POOL_ALLOCS may overwrite the count of an
+operation accepted after it but before its response.
 
 6.3 Barriers
 ------------
@@ -300,13 +310,16 @@ over the ring when the enable is cleared completes normally.
 short, resets the whole engine: every register returns to its reset value,
 every operation in progress is lost without a response, and no response is
 presented. A request transferred on the edge that first samples 0 is lost
-too, because the reset takes effect on that edge. The engine stays in reset for at least 16 cycles after the last
-sample of 0. It then empties the table (about 260 cycles) and raises
-``noc_req0_ready`` and ``noc_req1_ready``. No request is accepted and no
-response is presented between the first sample of 0 and the end of that
-sweep. Pool bucket contents are not cleared, only the pool's free list.
-The pass-through bus is not affected. There is one clock domain, so there
-is no partial reset.
+too, because the reset takes effect on that edge. The engine stays in reset
+for at least 16 cycles after the last sample of 0. It then empties the table
+and raises ``noc_req0_ready`` and ``noc_req1_ready``. The first request
+can transfer on the 274th rising edge after the last edge that samples
+``rst_n`` at 0, and on no earlier edge, at 3 and at 8 in-flight entries,
+also when further samples of 0 fall inside the stretch or the sweep. No
+request is accepted and no response is presented between the first sample
+of 0 and the end of that sweep. Pool bucket contents are not cleared, only
+the pool's free list. The pass-through bus is not affected. There is one
+clock domain, so there is no partial reset.
 
 A scan shift leaves the state arbitrary, and a reset is required after it.
 
@@ -319,13 +332,15 @@ testbench.
 =============================  ====================================================  =========
 Figure                         Condition                                             Limit
 =============================  ====================================================  =========
-Accepted operations per cycle  both channels offered every cycle, keys uniform       1.8 or more
-                               over 4,096 values, half inserts
+Accepted operations per cycle  both channels offered every cycle, each key drawn     1.8 or more
+                               uniformly from 4,096 distinct random keys, half
+                               inserts
 First-bucket latency           one operation at a time, clock edges from the         13 cycles
                                request transfer to the first edge that samples       or less
                                response valid
 Hot-bucket interval            back-to-back inserts of up to four keys of one        2.0 cycles
-                               bucket                                                or less
+                               bucket; edges between the first and the last          or less
+                               response, divided by the number of inserts less one
 Pass-through latency           every cycle                                           exactly 4
 =============================  ====================================================  =========
 

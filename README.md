@@ -49,6 +49,12 @@ used 14 threads unless said otherwise.
   (`runs/own_checks.rst` section 13). `make proofs` decides the top's two
   surviving mutants (`doc/plan.rst` section 9.4).
 
+Both SRAM macros have a typical Liberty view only, and every SS and FF
+analysis (both levels' sign-off and the flat timing) uses it with a 1.10
+late and 0.90 early cell-delay derate in place of slow and fast views. The
+top's sign-off also models the partitions by their abstract. Figures that
+rest on either are marked as estimates in the table.
+
 The targets against the measured results are listed below. The
 testbench, coverage and mutant figures come from the sign-off of run J,
 the four-state figures from commit b55058b, the scan shift figures from
@@ -70,16 +76,16 @@ not part of `make signoff` and were not rerun in it.
 | Partition cells (3 entries) | about 22,000 (ceiling 44,000) | 28,386 after routing (cell shares on M) | `make own-checks` |
 | Top cells | about 16,000 of its own (ceiling 32,000) | 30,495 placed, 111,175 over all levels (sign-off of J) | `signoff run signoff/dht_engine.toml` |
 | Partition utilization | 54% | 52.7% of the core (frozen outline 138.024 um square, 19,050.6 um2; 4,086.1 um2 of cells) | sign-off of M |
-| Partition setup, SS / hold, FF | met | +18.8 ps / +5.2 ps | same |
+| Partition setup, SS / hold, FF | met | +18.8 ps / +5.2 ps, estimate | same |
 | Partition routing, DRC, LVS | clean | 0 route violations, 0 DRC errors in 40 of 196 windows, LVS clean | same |
 | Partition slew, capacitance, clocks | within limits | no pin over a limit; skew 69.1 ps, clock slew 39.5 ps | same |
 | Partition IR drop | 0.5% share of 2% | 0.218% | same |
 | Top die | | frozen outline 346.464 x 326.430 um, 113,096.2 um2; 4,693.5 um2 of the top's own cells | sign-off of J |
-| Top setup, SS / hold, FF | met | +10.6 ps (`rst_n` to `u_ingress0/noc_ready`) / +9.3 ps, every corner and mode | same |
+| Top setup, SS / hold, FF | met | +10.6 ps (`rst_n` to `u_ingress0/noc_ready`) / +9.3 ps, every corner and mode, estimate | same |
 | Top DRC, LVS, routing | clean | 0 DRC errors in 231 of 1,155 windows, LVS clean, 0 route violations | same |
-| Top slew, capacitance, clocks | within limits | no pin over a limit (worst slew 312.9 ps of 320); skew 59.7 ps, clock slew 47.2 ps | same |
-| Top IR drop, power | 1.5% share | 1.072% (7.5 mV); 130.2 mW on the TT workload, 116.1 mW of it in the macros | same |
-| Flat timing, both levels, SS and FF, both modes | met | FLAT-TIMING PASS; worst setup +2.7 ps (input `rst_n`), top to partition +52.1 ps, worst hold 5.2 ps at FF inside a partition | `make own-checks` on J and M |
+| Top slew, capacitance, clocks | within limits | no pin over a limit (worst slew 312.9 ps of 320); skew 59.7 ps, clock slew 47.2 ps, estimate | same |
+| Top IR drop, power | 1.5% share | 1.072% (7.5 mV); 130.2 mW on the TT workload, 116.1 mW of it in the macros, estimate | same |
+| Flat timing, both levels, SS and FF, both modes | met | FLAT-TIMING PASS; worst setup +2.7 ps (input `rst_n`), top to partition +52.1 ps, worst hold 5.2 ps at FF inside a partition, estimate | `make own-checks` on J and M |
 | Hold buffers | under 8% of cell area | partition 3.35%, top 4.26%, whole 3.56% | same |
 | SLVT cells | at most 25% | partition 0.58%, top 0.00%, whole 0.46% | same |
 | Tap spread, insertion, skew (SS) | 20 ps, 595 ps, 100 ps | 5.3, 530.5, 85.2 ps | same |
