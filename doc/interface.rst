@@ -281,7 +281,8 @@ value that ENABLE had before the write, and a packet accepted before the
 response of an earlier ENABLE write may be counted under either value. A
 counter written in the same cycle as it counts takes the written value. A
 write to a partition counter or to POOL_ALLOCS may overwrite the count of an
-operation accepted after it but before its response.
+operation accepted after it but before its response; ACCEPTED counts in
+acceptance order.
 
 6.3 Barriers
 ------------

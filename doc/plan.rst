@@ -244,6 +244,18 @@ again. After reset each partition empties its 512 buckets (256 cycles, both
 sub-banks together), and the request channels stay not ready until all four
 report that the sweep has ended.
 
+3.6 Request count
+-----------------
+
+ACCEPTED is kept in ``dht_csr``, which a write of ACCEPTED reaches three or
+more cycles after its transfer. The counter therefore counts a request when
+it leaves the dispatch register, and a barrier when it is answered, rather
+than at the request port. Decode, hash and dispatch keep acceptance order,
+so counts and writes reach the counter in that order and a write never
+overwrites the count of a request accepted after it, whatever the stalls
+in between. A read on channel 0 adds itself, and a read on channel 1 adds
+itself and the channel 0 request of its pair.
+
 4. Memories
 ===========
 
@@ -625,7 +637,10 @@ Run               Contents
 ``pool``          pool reuse after a clear, pool exhaustion, empty pool
 ``probe_limit``   every probe limit from 0 to 15
 ``config``        every register and counter, wrap, enables, DISABLED,
-                  unknown opcodes, unmapped addresses
+                  unknown opcodes, unmapped addresses, writes and reads of
+                  ACCEPTED at gaps 0 to 5 on every channel pairing, with
+                  traffic, stalls, back-pressure, barriers and the counters
+                  off between them
 ``backpressure``  random, long and one-sided response back-pressure
 ``ring_wait``     a ring insert waiting while local updates hold its
                   sub-bank port

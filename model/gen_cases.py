@@ -217,6 +217,10 @@ class Case:
     def marker(self, code):
         self.lines.append(f"M {code}")
 
+    def gap(self, index, reference, cycles):
+        """Request index must transfer exactly cycles after the reference."""
+        self.lines.append(f"G {index} {reference} {cycles}")
+
     def consistent(self, allow_full=False):
         self.check = MODE_CONSISTENT_FULL if allow_full else MODE_CONSISTENT
 
@@ -262,6 +266,8 @@ class Case:
             handle.write("# P v0 request0 mode0 status0 data0 v1 request1 mode1 status1 data1.\n")
             handle.write("# Mode 0 exact, 1 status only, 2 order free, 3 order free or FULL,\n")
             handle.write("# plus 4 for a latency sample and 8 for a hot-bucket completion.\n")
+            if any(line.startswith("G ") for line in self.lines):
+                handle.write("# G request, reference request and cycles between their transfers.\n")
             handle.write(f"X {self.watchdog}\n")
             for line in self.lines:
                 handle.write(line + "\n")
@@ -1070,7 +1076,7 @@ def case_probe_limit():
 
 def case_config():
     case = Case("config", "Registers, counters, enables, errors and the disabled engine",
-                watchdog=15000, seed=9)
+                watchdog=20000, seed=9)
     case.reset(20)
     case.read_all_registers()
 
@@ -1158,6 +1164,8 @@ def case_config():
     case.quiesce()
     case.serial([lookup(case.key_of(0x021))])
     case.read_all_registers(channel=1)
+
+    accepted_order(case)
     return case
 
 
@@ -1226,6 +1234,209 @@ def case_backpressure():
     verify(case, universe)
     case.read_all_registers()
     return case
+
+
+def accepted_order(case):
+    """ACCEPTED writes and reads at short gaps, behind stalls and barriers."""
+    bases = [1000, 0xFFFFFFF0, 5000, 0x7FFFFFF0]
+    values = [5000, 0xFFFFFFFF, 0xFFFFFFFE, 0x7FFFFFFF, 1000, 0xFFFFFFFD]
+    number = 0
+
+    # Every scenario starts from a written count, so that a count lost in
+    # one scenario cannot hide an extra count in the next.
+    def begin():
+        nonlocal number
+        case.one(write(m.CSR_ACCEPTED, bases[number % len(bases)]), channel=number & 1)
+        case.quiesce()
+        number += 1
+        return values[number % len(values)]
+
+    def tally(channel=0):
+        case.quiesce()
+        case.one(read(m.CSR_ACCEPTED), channel=channel)
+        case.quiesce()
+
+    stored = [case.finder().fresh() for _ in range(24)]
+    fresh = [case.finder().fresh() for _ in range(40)]
+    case.stream([insert(k, case.value()) for k in stored])
+    case.quiesce()
+
+    # Write then read, gaps 0 to 5
+    for gap in range(6):
+        if gap == 0:
+            placements = [(0, 1), (1, 0)]
+        else:
+            placements = [(0, 1), (1, 0), (0, 0), (1, 1)]
+        for write_channel, read_channel in placements:
+            data = begin()
+            if gap == 0 and write_channel == 0:
+                case.pair(write(m.CSR_ACCEPTED, data), read(m.CSR_ACCEPTED))
+                written, reader = case.index - 2, case.index - 1
+            elif gap == 0:
+                case.pair(read(m.CSR_ACCEPTED), write(m.CSR_ACCEPTED, data))
+                written, reader = case.index - 1, case.index - 2
+            else:
+                case.one(write(m.CSR_ACCEPTED, data), channel=write_channel)
+                written = case.index - 1
+                case.idle(gap - 1)
+                case.one(read(m.CSR_ACCEPTED), channel=read_channel)
+                reader = case.index - 1
+            case.gap(reader, written, gap)
+            tally(channel=1 - read_channel)
+
+    # Back-to-back writes and reads
+    data = begin()
+    case.pair(write(m.CSR_ACCEPTED, data), read(m.CSR_ACCEPTED))
+    case.pair(write(m.CSR_ACCEPTED, data ^ 0x80000000), read(m.CSR_ACCEPTED))
+    case.pair(read(m.CSR_ACCEPTED), write(m.CSR_ACCEPTED, data ^ 0x00010000))
+    case.pair(read(m.CSR_ACCEPTED), read(m.CSR_ACCEPTED))
+    tally()
+
+    # Traffic between write and read
+    data = begin()
+    case.one(write(m.CSR_ACCEPTED, data))
+    case.pair(lookup(stored[0]), insert(fresh[0], case.value()))
+    case.one(read(m.CSR_ACCEPTED), channel=1)
+    tally()
+
+    data = begin()
+    case.pair(write(m.CSR_ACCEPTED, data), insert(fresh[1], case.value()))
+    case.pair(lookup(stored[1]), read(m.CSR_ACCEPTED))
+    tally(channel=1)
+
+    data = begin()
+    case.pair(lookup(stored[2]), write(m.CSR_ACCEPTED, data))
+    case.pair(insert(fresh[2], case.value()), lookup(fresh[1]))
+    case.one(read(m.CSR_ACCEPTED))
+    tally()
+
+    data = begin()
+    case.one(write(m.CSR_ACCEPTED, data), channel=1)
+    case.one(insert(fresh[3], case.value()))
+    case.one(raw(9, stored[3], 0), channel=1)
+    case.pair(read(0x018), read(m.CSR_ACCEPTED))
+    tally()
+
+    data = begin()
+    case.one(write(m.CSR_ACCEPTED, data))
+    case.pair(read(m.bank_counter_address(2, m.LOOKUPS)), lookup(stored[4]))
+    case.idle(1)
+    case.one(read(m.CSR_ACCEPTED))
+    case.stream([lookup(stored[5]), insert(fresh[4], case.value()), read(m.CSR_POOL_ALLOCS), lookup(fresh[9])])
+    case.one(read(m.CSR_ACCEPTED), channel=1)
+    tally()
+
+    data = begin()
+    case.one(write(m.CSR_ACCEPTED, data), channel=1)
+    case.stream([insert(k, case.value()) for k in fresh[5:9]] + [lookup(k) for k in stored[6:10]])
+    case.one(read(m.CSR_ACCEPTED))
+    tally(channel=1)
+
+    # Write behind a configuration read
+    for gap in range(1, 7):
+        data = begin()
+        case.one(read(m.CSR_SEED), channel=gap & 1)
+        case.one(write(m.CSR_ACCEPTED, data), channel=gap & 1)
+        case.idle(gap - 1)
+        case.one(read(m.CSR_ACCEPTED), channel=1 - (gap & 1))
+        tally()
+
+    data = begin()
+    case.pair(read(m.CSR_SEED), read(m.CSR_PROBE_LIMIT))
+    case.pair(write(m.CSR_ACCEPTED, data), lookup(stored[10]))
+    case.pair(insert(fresh[10], case.value()), read(m.CSR_ACCEPTED))
+    tally()
+
+    # Back-pressure behind configuration answers
+    data = begin()
+    case.backpressure(40, 40, 0)
+    case.stream([read(m.CSR_SEED), read(m.CSR_PROBE_LIMIT), read(m.CSR_ENABLE), read(m.CSR_CLEAR),
+                 read(m.CSR_POOL_ALLOCS), read(m.CSR_SEED)])
+    case.one(write(m.CSR_ACCEPTED, data))
+    case.pair(lookup(stored[11]), insert(fresh[11], case.value()))
+    case.pair(read(m.CSR_ACCEPTED), lookup(stored[12]))
+    case.stream([insert(k, case.value()) for k in fresh[12:16]])
+    case.one(read(m.CSR_ACCEPTED), channel=1)
+    case.quiesce()
+    case.backpressure(0, 0, 0)
+    tally()
+
+    # Back-pressure behind partition traffic
+    data = begin()
+    case.backpressure(60, 60, 0)
+    case.stream([lookup(k) for k in stored[:20]])
+    case.pair(insert(fresh[16], case.value()), write(m.CSR_ACCEPTED, data))
+    case.pair(read(m.CSR_ACCEPTED), insert(fresh[17], case.value()))
+    case.stream([lookup(k) for k in fresh[16:20]])
+    case.one(read(m.CSR_ACCEPTED))
+    case.quiesce()
+    case.backpressure(0, 0, 0)
+    tally(channel=1)
+
+    # Random back-pressure
+    case.backpressure(0, 0, 50)
+    for step in range(8):
+        data = begin()
+        case.one(write(m.CSR_ACCEPTED, data), channel=step & 1)
+        case.idle(step % 3)
+        case.pair(lookup(stored[step]), read(m.CSR_ACCEPTED))
+        case.one(insert(fresh[20 + step], case.value()), channel=step & 1)
+        case.one(read(m.CSR_ACCEPTED), channel=(step >> 1) & 1)
+        tally(channel=step & 1)
+    case.backpressure(0, 0, 0)
+
+    # Counters off
+    case.one(write(m.CSR_ENABLE, 0x7))
+    case.quiesce()
+    data = begin()
+    case.one(write(m.CSR_ACCEPTED, data))
+    case.one(read(m.CSR_ACCEPTED), channel=1)
+    tally()
+
+    data = begin()
+    case.pair(write(m.CSR_ACCEPTED, data), read(m.CSR_ACCEPTED))
+    tally(channel=1)
+
+    data = begin()
+    case.one(write(m.CSR_ACCEPTED, data), channel=1)
+    case.pair(lookup(stored[13]), insert(fresh[28], case.value()))
+    case.one(read(m.CSR_ACCEPTED))
+    tally()
+
+    case.one(write(m.CSR_ENABLE, 0xF), channel=1)
+    case.quiesce()
+    tally()
+
+    # Barriers between write and read
+    data = begin()
+    case.one(write(m.CSR_ACCEPTED, data))
+    case.one(write(m.CSR_CLEAR, 0), channel=1)
+    case.one(read(m.CSR_ACCEPTED))
+    tally()
+
+    data = begin()
+    case.pair(write(m.CSR_ACCEPTED, data), write(m.CSR_CLEAR, 0))
+    case.pair(read(m.CSR_ACCEPTED), lookup(stored[14]))
+    tally(channel=1)
+
+    data = begin()
+    case.pair(write(m.CSR_CLEAR, 0), write(m.CSR_ACCEPTED, data))
+    case.one(read(m.CSR_ACCEPTED))
+    tally()
+
+    data = begin()
+    case.one(write(m.CSR_ACCEPTED, data), channel=1)
+    case.one(write(m.CSR_SEED, 0x3C3C0F0F))
+    case.pair(insert(case.finder().fresh(), case.value()), read(m.CSR_ACCEPTED))
+    tally()
+
+    data = begin()
+    case.one(write(m.CSR_ACCEPTED, data))
+    case.idle(1)
+    case.pair(lookup(stored[15]), write(m.CSR_SEED, 0))
+    case.one(read(m.CSR_ACCEPTED), channel=1)
+    tally()
+    case.read_all_registers()
 
 
 CASES = [case_workload, case_latency, case_hot_bucket, case_reset, case_order, case_overflow,

@@ -683,6 +683,12 @@ module dht_engine_tb;
             fail($sformatf("%s has not been answered by its deadline", describe(argument[0])));
           end
         end
+        "G": begin
+          if (op_accepted[argument[0]] - op_accepted[argument[1]] != argument[2]) begin
+            fail($sformatf("%s transferred %0d cycles after op %0d, %0d expected", describe(argument[0]),
+                           op_accepted[argument[0]] - op_accepted[argument[1]], argument[1], argument[2]));
+          end
+        end
         "M": begin
           if (argument[0] == 1) begin
             window_cycle = cycle;

@@ -9,7 +9,7 @@ module dht_csr
   input  logic             rst_n,
   input  logic             scan_en,
 
-  input  logic [1:0]       accepted,
+  input  logic [1:0]       dispatched,
   input  logic             alloc_event,
 
   input  logic [1:0]       csr_valid,
@@ -93,18 +93,43 @@ module dht_csr
   logic [31:0] alloc_count;
   logic [3:0]  limit_after0;
   logic [3:0]  enable_after0;
-  logic [31:0] accepted_after0;
   logic [31:0] allocs_after0;
-  logic [31:0] accepted_counted;
   logic [31:0] allocs_counted;
 
-  assign limit_after0    = write_limit[0]    ? csr_op[0].data[3:0] : probe_limit;
-  assign enable_after0   = write_enable[0]   ? csr_op[0].data[3:0] : enable;
-  assign accepted_after0 = write_accepted[0] ? csr_op[0].data      : accepted_count;
-  assign allocs_after0   = write_allocs[0]   ? csr_op[0].data      : alloc_count;
+  assign limit_after0  = write_limit[0]  ? csr_op[0].data[3:0] : probe_limit;
+  assign enable_after0 = write_enable[0] ? csr_op[0].data[3:0] : enable;
+  assign allocs_after0 = write_allocs[0] ? csr_op[0].data      : alloc_count;
 
-  assign accepted_counted = accepted_count + {30'b0, accepted[0] & accepted[1], accepted[0] ^ accepted[1]};
-  assign allocs_counted   = alloc_count + 32'd1;
+  assign allocs_counted = alloc_count + 32'd1;
+
+  // ACCEPTED counts a request as it leaves the dispatch register and a
+  // barrier as it is answered. Writes of ACCEPTED arrive here in that same
+  // order, so a write never overwrites the count of a request accepted
+  // after it, as a count taken at the request port would.
+  logic [1:0]  counted;
+  logic [1:0]  pair_count;
+  logic        barrier_counted;
+  logic [31:0] accepted_view0;
+  logic [31:0] accepted_view1;
+  logic [31:0] accepted_next;
+
+  assign counted         = dispatched & {2{enable[ENABLE_COUNTERS]}};
+  assign pair_count      = {1'b0, counted[0]} + {1'b0, counted[1]};
+  assign barrier_counted = answer_push & enable[ENABLE_COUNTERS];
+
+  assign accepted_view0 = accepted_count + {31'b0, counted[0]};
+  assign accepted_view1 = write_accepted[0] ? csr_op[0].data + {31'b0, counted[1]}
+                                            : accepted_count + {30'b0, pair_count};
+
+  always_comb begin
+    if (write_accepted[1]) begin
+      accepted_next = csr_op[1].data;
+    end else if (write_accepted[0]) begin
+      accepted_next = accepted_view1;
+    end else begin
+      accepted_next = accepted_count + {30'b0, pair_count} + {31'b0, barrier_counted};
+    end
+  end
 
   logic        seed_write;
   logic        apply;
@@ -135,13 +160,7 @@ module dht_csr
       probe_limit <= write_limit[1]  ? csr_op[1].data[3:0] : limit_after0;
       enable      <= write_enable[1] ? csr_op[1].data[3:0] : enable_after0;
 
-      if (write_accepted[1]) begin
-        accepted_count <= csr_op[1].data;
-      end else if (write_accepted[0]) begin
-        accepted_count <= csr_op[0].data;
-      end else if (enable[ENABLE_COUNTERS]) begin
-        accepted_count <= accepted_counted;
-      end
+      accepted_count <= accepted_next;
 
       if (write_allocs[1]) begin
         alloc_count <= csr_op[1].data;
@@ -168,12 +187,12 @@ module dht_csr
     if (c == 0) begin : g_first
       assign view_limit    = probe_limit;
       assign view_enable   = enable;
-      assign view_accepted = accepted_count;
+      assign view_accepted = accepted_view0;
       assign view_allocs   = alloc_count;
     end else begin : g_second
       assign view_limit    = limit_after0;
       assign view_enable   = enable_after0;
-      assign view_accepted = accepted_after0;
+      assign view_accepted = accepted_view1;
       assign view_allocs   = allocs_after0;
     end
 

@@ -216,12 +216,16 @@ module dht_engine
   logic             csr_rsp_valid;
   response_t        csr_rsp_data;
   logic             csr_rsp_pop;
+  logic [1:0]       dispatched;
+
+  assign dispatched[0] = (|req0_valid) | csr_valid[0];
+  assign dispatched[1] = (|req1_valid) | csr_valid[1];
 
   dht_csr u_csr (
     .clk             (clk),
     .rst_n           (top_rst_n),
     .scan_en         (scan_en),
-    .accepted        (accepted),
+    .dispatched      (dispatched),
     .alloc_event     (alloc_event),
     .csr_valid       (csr_valid),
     .csr_op          ({req1_data, req0_data}),
