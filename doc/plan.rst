@@ -682,7 +682,10 @@ applied, the table test fails with ``cfg_idle`` high while two ring
 operations wait for credits.
 
 The two survivors at the top are decided formally at the level of their
-module (``make proofs``, ``tests/proofs``). Each SymbiYosys run builds a
+module (``make proofs``, ``tests/proofs``). The mutant run of commit
+9c659be, drawn again after the change to ``dht_csr``, leaves the same two
+(its numbers 25 and 98), and neither module has changed since the proofs.
+The proof files keep the number 24 of the earlier draw. Each SymbiYosys run builds a
 miter of the original module and a copy with the mutant's one change, from
 a reset in the first cycle and with every other input free, and proves by
 k-induction that every output agrees. Bad cases, a mutant that does change
