@@ -92,9 +92,14 @@ $(CHECK_BUILD)/dht_bank_place.v $(CHECK_BUILD)/dht_engine_place.v:
 	@test -s $@
 
 # The kit has Verilog models of its RVT cells only. LVT and SLVT cells have the
-# same functions, so the simulated copy names their RVT twins.
+# same functions, so the simulated copy names their RVT twins. Scan flops are
+# swapped for copies with an output delay (tests/scan_shift/delayed_flops.v),
+# because the kit's models have none and clock buffers would otherwise race.
+SCAN_FLOP_MODELS := tests/scan_shift/delayed_flops.v
+
 $(CHECK_BUILD)/%_sim.v: $(CHECK_BUILD)/%_place.v
-	sed -E 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' $< > $@
+	sed -E -e 's/_ASAP7_75t_(L|SL)\b/_ASAP7_75t_R/g' \
+	  -e 's/\b(SDF[HL]x[1-4]_ASAP7_75t_R)\b/\1_delayed/g' $< > $@
 
 # $(call scan_shift,RUN,TOP,NETLISTS,CHAINS,WIDTH,EXPECTED) traces the chains
 # of the netlists, the top's first, then shifts a pattern through each.
@@ -102,7 +107,7 @@ define scan_shift
 	python3 scripts/scan_chains.py $(3) --top $(2) --chains $(4) \
 	  --plusargs $(CHECK_BUILD)/$(1).plusargs | tee $(CHECK_BUILD)/$(1).chains
 	$(call icarus_build,$(1),scan_shift_tb,tests/scan_shift/scan_shift_tb.sv \
-	  $(subst _place.v,_sim.v,$(3)) $(SRAM_MODELS) $(STDCELL_SIM), \
+	  $(subst _place.v,_sim.v,$(3)) $(SCAN_FLOP_MODELS) $(SRAM_MODELS) $(STDCELL_SIM), \
 	  -DSCAN_DUT=$(2) -Pscan_shift_tb.WIDTH=$(5) -Pscan_shift_tb.FIRST=$(firstword $(subst :, ,$(4))) \
 	  -Pscan_shift_tb.LAST=$(lastword $(subst :, ,$(4))))
 	$(call icarus_run,$(1),$(SCAN_SHIFT_TIME),$$(cat $(CHECK_BUILD)/$(1).plusargs),SCAN-SHIFT,$(6))
@@ -134,7 +139,7 @@ scan-shift-fails: $(CHECK_BUILD)/dht_bank_swapped_sim.v
 	cat $(CHECK_BUILD)/scan_shift_bad.chains; \
 	test $$status -eq 1 && grep -q 'chain 1: starts at scan_in\[2\]' $(CHECK_BUILD)/scan_shift_bad.chains
 	$(call icarus_build,scan_shift_bad,scan_shift_tb,tests/scan_shift/scan_shift_tb.sv \
-	  $(CHECK_BUILD)/dht_bank_swapped_sim.v $(SRAM_MODELS) $(STDCELL_SIM),-DSCAN_DUT=dht_bank)
+	  $(CHECK_BUILD)/dht_bank_swapped_sim.v $(SCAN_FLOP_MODELS) $(SRAM_MODELS) $(STDCELL_SIM),-DSCAN_DUT=dht_bank)
 	$(call icarus_run,scan_shift_bad,$(SCAN_SHIFT_TIME),$$(cat $(CHECK_BUILD)/scan_shift_bad.plusargs),SCAN-SHIFT,FAIL)
 	@grep -q '^SCAN-SHIFT FAIL chain 1:' $(CHECK_BUILD)/scan_shift_bad.log
 	@grep -q '^SCAN-SHIFT FAIL chain 2:' $(CHECK_BUILD)/scan_shift_bad.log

@@ -449,3 +449,57 @@ failed``.
   under 8%). SLVT cells are 0.58%, 0.00% and 0.46% (limit 25%). Partition
   utilization is 52.7% (floorplan target 54%), and every plain channel is
   5.1 to 5.2 um (limit 12).
+
+14. Run engine_route_K with the rebuilt bank_route_M
+====================================================
+
+``make signoff`` (section 23 of the top's run record) ran the own checks on
+the routed netlists and the sign-off parasitics of K and of the rebuilt M.
+The four-state checks, flat timing, clock targets and cell shares passed.
+The top's scan shift failed on one chain:
+
+.. code-block:: text
+
+   SCAN-SHIFT FAIL chain 17: 1592 flops, output known after 1591 cycles, 91 of 200 bits wrong
+   SCAN-SHIFT FAIL dht_engine: 1 of 20 chains
+
+The trace found all 1,592 flops of chain 17 in order, but the pattern came
+out one cycle early. The kit's cell models have no delays, so in the
+simulation a flop whose clock passes more buffers than its scan
+predecessor's can sample the value that the predecessor launched on the
+same edge, and one flop is skipped. Static timing holds every such link
+(hold +9.7 ps at FF in shift mode). K's tree differs from J's, and the race
+appeared on one link. Which link was not found.
+
+The simulated netlist now names copies of the scan flops with a 10 ps
+output delay (``tests/scan_shift/delayed_flops.v``), so every flop samples
+before any flop output changes. On the same netlists, ``make scan-shift``
+then passed (02:07 UTC on 26 December, 14 min 37 s), and ``make
+scan-shift-fails`` still failed its bad case as expected (chains 1 and 2
+traced from each other's scan input, 92 of 200 bits wrong in each).
+
+================================  ================  ==================
+Check                             K, zero delay     K, delayed flops
+================================  ================  ==================
+Partition chains                  4 of 4            4 of 4
+Top chains                        19 of 20          20 of 20
+Bad case (swapped links)          fails             fails
+================================  ================  ==================
+
+The flat timing's figures are listed below.
+
+=================================  =========================  =====================
+Figure                             J with M                   K with M rebuilt
+=================================  =========================  =====================
+Worst setup, func slow             +2.7 ps (input ``rst_n``)  +10.4 ps (top)
+Inputs, func slow                  +2.7 ps                    +26.9 ps
+Top to partition, func slow        +52.1 ps                   +68.8 ps
+Worst hold                         5.2 ps (inside, FF)        4.2 ps (to the top
+                                                              from ``u_bank3``, FF)
+Tap spread, insertion, skew (SS)   5.3, 530.5, 85.2 ps        2.2, 558.6, 86.2 ps
+Hold buffers, partition/top/whole  3.35 / 4.26 / 3.56%        3.35 / 4.40 / 3.59%
+SLVT, partition/top/whole          0.58 / 0 / 0.46%           0.58 / 0 / 0.46%
+=================================  =========================  =====================
+
+The flat timing rests on the SRAMs' typical view, derated, and its figures
+are estimates.

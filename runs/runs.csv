@@ -78,3 +78,6 @@ own_checks_J,3a10b31,both,own checks,2.7,,5.2,,,,make own-checks on the sign-off
 scan_shift_J,28b4175,both,scan shift (routed),,,,,,,make scan-shift on the final databases of J and M (CHECK_BUILD=build/checks_routed): 4 of 4 partition chains and 20 of 20 top chains traced and shifted; SCAN-SHIFT PASS; 06:43 to 06:53 UTC
 release_probe_1,28b4175,dht_bank,synthesis to fix stage (clean clone),18.8,0,4.6,0,0,,fresh clone; make bank-route then make bank-fix; netlist placement and global route databases identical to K; route stage figures and router report identical (263 violations); fix stage repeated M count for count (setup +18.8 ps hold +4.6 ps; no violation); stopped before final; 06:45 to 09:02 UTC
 release_1,550e483,both,make signoff (clean clone),10.6,0,5.2,0,0,,fresh clone; make signoff 09:21:36 to 13:52:25 UTC; 0 of 5 steps failed; SIGNOFF PASS dht_bank (27) and dht_engine (29); own checks 0 of 3 failed; netlists DEF SPEF views and every sign-off figure identical to M and J
+bank_route_M_rebuild,00cb358,dht_bank,synthesis to final and views (empty build),18.8,0,4.6,0,0,,rebuilt from committed inputs after the build folder was lost; route stage 263 violations and fix stage lines identical to M; SIGNOFF PASS dht_bank (28) in make signoff; 20:50 to 23:57 UTC
+engine_route_K,00cb358,dht_engine,make signoff (top synthesis to sign-off),8.9,0,9.7,0,0,4788.5,ACCEPTED counted at the dispatch register (9c659be); ECO 2 rounds (-67.1 to +8.9 ps); signoff failed only record (cell area and wire length moved); --record run SIGNOFF PASS (29); flat timing +10.4 ps; skew 86.2 ps; tap spread 2.2 ps; insertion 558.6 ps
+scan_shift_K,00cb358,both,scan shift (routed),,,,,,,zero-delay race left chain 17 one cycle short (1591 of 1592); with 10 ps output delay on scan flops 4 of 4 and 20 of 20 chains pass; bad case still fails; 02:07 UTC

@@ -19,15 +19,15 @@ dht_engine,bench_bus_latency,4
 dht_engine,bench_first_bucket_latency,11
 dht_engine,bench_hot_bucket_interval,2
 dht_engine,bench_ops_per_cycle,1.976
-dht_engine,cell_area_um2,4693.52
+dht_engine,cell_area_um2,4788.51
 dht_engine,core_area_um2,106263
 dht_engine,die_area_um2,113096
 dht_engine,excepted_endpoints,0
 dht_engine,exceptions,2
-dht_engine,hold_slack_ns,0.009317
+dht_engine,hold_slack_ns,0.009712
 dht_engine,period_ns,1.25
-dht_engine,power_mw,130.247
-dht_engine,setup_slack_ns,0.010614
-dht_engine,synth_cells,22102
+dht_engine,power_mw,130.513
+dht_engine,setup_slack_ns,0.00892
+dht_engine,synth_cells,22256
 dht_engine,timed_endpoints,34436
-dht_engine,wire_length_um,771979
+dht_engine,wire_length_um,789159
