@@ -11,8 +11,8 @@ register stages. The block is built in ASAP7 for 800 MHz at the slow corner
 
 ![Routed top level](doc/images/dht_engine_routed.png)
 
-The picture shows the routed top level of run `engine_route_J` (top
-inputs of commit 41dbc49, on the views of partition run `bank_route_M`),
+The picture shows the routed top level of run `engine_route_K` (top
+inputs of commit 00cb358, on the views of partition run `bank_route_M`),
 drawn from its final database by `scripts/layout_png.py`: the four
 partitions in a 2x2 array around the central cross, the two pool SRAMs in
 the vertical arm, and the top's own cells coloured by unit. Ingress and
@@ -24,30 +24,37 @@ database in `doc/images/dht_bank_routed.png` by the same script.
 ## Status
 
 Both levels are **signed off** on the runs below, and the project's own
-checks pass on them. The **RTL is frozen** (`doc/plan.rst` section 10):
-a release run of `make signoff` from a clean checkout of commit 550e483,
-in an empty build folder, ended with `make signoff: 0 of 5 steps failed`
-in 4 h 31 min, and repeated runs M and J in every netlist, view and
-sign-off figure (`runs/release.rst` section 1). The RTL last changed in
-commit e794b15; from the freeze on, an RTL change needs a reason from a
-report, a review or a failing test, given in its commit. Every flow run
-used 14 threads unless said otherwise.
+checks pass on them. The RTL was frozen at commit 49bf1f8 (`doc/plan.rst`
+section 10) and has changed once since, in commit 9c659be, for a failing
+test: ACCEPTED now counts requests in acceptance order. From the freeze
+on, an RTL change needs a reason from a report, a review or a failing
+test, given in its commit. Every flow run used 14 threads unless said
+otherwise.
 
-* Partition run `bank_route_M` (flow inputs of commit cfbd9c4): `signoff
-  run signoff/dht_bank.toml -j 2 --record` at commit c0b61cf gives
-  **SIGNOFF PASS** (27 passed). Its fix stage routed K's route stage
-  database again as a whole, at 8 threads, and then repaired timing on
-  the extracted route. This cleared the SRAM corner where K had 86
-  violations (`runs/bank_eco.rst` section 15).
-* Top run `engine_route_J` (top inputs of commit 41dbc49, views of M):
-  `signoff run signoff/dht_engine.toml -j 14 --record` at commit 3a10b31
-  gives **SIGNOFF PASS** (29 passed), including the levels check on M.
-  The level balance now aims the top's clock 25 ps ahead of the
-  partitions, and each ECO round splits long nets still over the slew
-  limit (`runs/engine_route.rst` sections 20 and 21).
-* `make own-checks` on both sign-offs: 0 of 3 failed
-  (`runs/own_checks.rst` section 13). `make proofs` decides the top's two
-  surviving mutants (`doc/plan.rst` section 9.4).
+`make signoff` in an empty build folder at commit 00cb358 rebuilt the
+partition (run M again) and built top run K, and ended with 2 of 5 steps
+failed: the top's record check, because K's figures had moved from J's
+row, and the top's scan shift simulation, because of a race in the
+zero-delay cell models. Both were dealt with in commit 7bb4a0b (below). A
+whole `make signoff` at a commit that holds both has not been run. The
+release run of commit 550e483 (`runs/release.rst` section 1) is of the
+design before the ACCEPTED change.
+
+* Partition run `bank_route_M` (flow inputs of commit cfbd9c4), rebuilt
+  from committed inputs with the same router and repair lines: the
+  sign-off step of that `make signoff` gives **SIGNOFF PASS** (28 passed,
+  lock included). Its fix stage routes the route stage's database again
+  as a whole, at 8 threads, and repairs timing on the extracted route
+  (`runs/bank_eco.rst` section 15).
+* Top run `engine_route_K` (top inputs of commit 00cb358, views of M):
+  `signoff run signoff/dht_engine.toml -j 12 --record` at commit 00cb358
+  gives **SIGNOFF PASS** (29 passed), including the levels check on M
+  (`runs/engine_route.rst` section 23).
+* `make own-checks` in that `make signoff`: 0 of 3 failed. `make
+  scan-shift` with scan flops given a 10 ps output delay in simulation:
+  4 of 4 partition chains and 20 of 20 top chains, and the bad case still
+  fails (`runs/own_checks.rst` section 14). `make proofs` decides the
+  top's two surviving mutants (`doc/plan.rst` section 9.4).
 
 Both SRAM macros have a typical Liberty view only, and every SS and FF
 analysis (both levels' sign-off and the flat timing) uses it with a 1.10
@@ -56,55 +63,62 @@ top's sign-off also models the partitions by their abstract. Figures that
 rest on either are marked as estimates in the table.
 
 The targets against the measured results are listed below. The
-testbench, coverage and mutant figures come from the sign-off of run J,
-the four-state figures from commit b55058b, the scan shift figures from
-the routed netlists of J and M, and the layout figures from the runs
-named in the table. The release run repeated the sign-off, four-state,
-scan shift and own-check figures; the protocol models and the proofs are
-not part of `make signoff` and were not rerun in it.
+testbench, coverage, mutant, four-state and own-check figures come from
+the `make signoff` run of commit 00cb358 and the sign-off of run K, the
+scan shift figures from the routed netlists of K and M, and the layout
+figures from the runs named in the table. The protocol models were not
+rerun after the ACCEPTED change, and the proofs ran in CI only.
 
 | Target | Limit | Measured | Run |
 |---|---|---|---|
-| Operations per cycle, workload | at least 1.8 | 1.976 | `signoff run signoff/dht_engine.toml` (J) |
+| Operations per cycle, workload | at least 1.8 | 1.976 | `signoff run signoff/dht_engine.toml` (K) |
 | First-bucket latency | at most 13 cycles | 11 | same |
 | Hot-bucket interval | at most 2.0 cycles | 2.000 | same |
 | Pass-through latency | exactly 4 cycles | 4 in every run | same |
-| Testbench runs | all pass | bench 15 of 15 items (top) and 15 of 15 (partition) | sign-offs of J and M |
-| Line and branch coverage | 90% | lines 100%, branches 99.5% (top) and 99.1% (partition) | sign-offs of J and M |
+| Testbench runs | all pass | bench 15 of 15 items (top) and 15 of 15 (partition) | sign-offs of K and M |
+| Line and branch coverage | 90% | lines 100%, branches 99.5% (top) and 99.5% (partition) | sign-offs of K and M |
 | Mutants caught, all / control | 26 of 30 / 14 of 20 | top 29 / 19 (96.7% / 95.0%), partition 30 / 20 | same |
 | Surviving mutants | decided | both top survivors decided in SymbiYosys: one proved equivalent, one equivalent under the partitions' credit rule, which is proved on the partition's side | `make proofs` |
 | Partition cells (3 entries) | about 22,000 (ceiling 44,000) | 28,386 after routing (cell shares on M) | `make own-checks` |
-| Top cells | about 16,000 of its own (ceiling 32,000) | 30,495 placed, 111,175 over all levels (sign-off of J) | `signoff run signoff/dht_engine.toml` |
+| Top cells | about 16,000 of its own (ceiling 32,000) | 31,028 placed, 111,135 over all levels (sign-off of K) | `signoff run signoff/dht_engine.toml` |
 | Partition utilization | 54% | 52.7% of the core (frozen outline 138.024 um square, 19,050.6 um2; 4,086.1 um2 of cells) | sign-off of M |
 | Partition setup, SS / hold, FF | met | +18.8 ps / +5.2 ps, estimate | same |
 | Partition routing, DRC, LVS | clean | 0 route violations, 0 DRC errors in 40 of 196 windows, LVS clean | same |
 | Partition slew, capacitance, clocks | within limits | no pin over a limit; skew 69.1 ps, clock slew 39.5 ps | same |
 | Partition IR drop | 0.5% share of 2% | 0.218% | same |
-| Top die | | frozen outline 346.464 x 326.430 um, 113,096.2 um2; 4,693.5 um2 of the top's own cells | sign-off of J |
-| Top setup, SS / hold, FF | met | +10.6 ps (`rst_n` to `u_ingress0/noc_ready`) / +9.3 ps, every corner and mode, estimate | same |
+| Top die | | frozen outline 346.464 x 326.430 um, 113,096.2 um2; 4,788.5 um2 of the top's own cells | sign-off of K |
+| Top setup, SS / hold, FF | met | +8.9 ps / +9.7 ps, every corner and mode, estimate | same |
 | Top DRC, LVS, routing | clean | 0 DRC errors in 231 of 1,155 windows, LVS clean, 0 route violations | same |
-| Top slew, capacitance, clocks | within limits | no pin over a limit (worst slew 312.9 ps of 320); skew 59.7 ps, clock slew 47.2 ps, estimate | same |
-| Top IR drop, power | 1.5% share | 1.072% (7.5 mV); 130.2 mW on the TT workload, 116.1 mW of it in the macros, estimate | same |
-| Flat timing, both levels, SS and FF, both modes | met | FLAT-TIMING PASS; worst setup +2.7 ps (input `rst_n`), top to partition +52.1 ps, worst hold 5.2 ps at FF inside a partition, estimate | `make own-checks` on J and M |
-| Hold buffers | under 8% of cell area | partition 3.35%, top 4.26%, whole 3.56% | same |
+| Top slew, capacitance, clocks | within limits | no pin over a limit; skew 69.3 ps, clock slew 59.5 ps, estimate | same |
+| Top IR drop, power | 1.5% share | 1.037% (7.3 mV); 130.5 mW on the TT workload, 116.1 mW of it in the macros, estimate | same |
+| Flat timing, both levels, SS and FF, both modes | met | FLAT-TIMING PASS; worst setup +10.4 ps (inside the top), inputs +26.9 ps, top to partition +68.8 ps, worst hold 4.2 ps at FF (`u_bank3` to the top), estimate | `make own-checks` on K and M |
+| Hold buffers | under 8% of cell area | partition 3.35%, top 4.40%, whole 3.59% | same |
 | SLVT cells | at most 25% | partition 0.58%, top 0.00%, whole 0.46% | same |
-| Tap spread, insertion, skew (SS) | 20 ps, 595 ps, 100 ps | 5.3, 530.5, 85.2 ps | same |
+| Tap spread, insertion, skew (SS) | 20 ps, 595 ps, 100 ps | 2.2, 558.6, 86.2 ps | same |
 | Plain channels | at most 12 um | 5.1 to 5.2 um | same |
 | Protocol models | no error | no error, 3 runs | `make model` |
 | Four-state reset, Icarus | no unknown control output | none, top and partition | `make four-state` |
-| Scan shift through every chain | each chain shifts at its length | 20 of 20 chains on the routed netlists of J and M, and the partition's 4 of 4 | `make scan-shift CHECK_BANK_ODB=build/dht_bank/results/6_final.odb CHECK_ENGINE_ODB=build/dht_engine/results/6_final.odb CHECK_BUILD=build/checks_routed` |
+| Scan shift through every chain | each chain shifts at its length | 20 of 20 chains on the routed netlists of K and M, and the partition's 4 of 4 | `make scan-shift CHECK_BANK_ODB=build/dht_bank/results/6_final.odb CHECK_ENGINE_ODB=build/dht_engine/results/6_final.odb CHECK_BUILD=build/checks_routed` |
 
 `signoff/pending` is empty. Open items and known weaknesses:
 
 * The sign-off's LVS has no device extraction for this kit: it traces the
   GDS's metal and vias to the cells' pins. DRC runs on a drawn share of
   the windows (40 of 196 in the partition, 231 of 1,155 at the top).
-* The tightest path of the design is the reset input `rst_n` into
-  `u_ingress0/noc_ready`: +2.7 ps in flat timing and +10.6 ps in the
-  top's sign-off at SS. Hold repair put a 180 ps delay cell
-  (`hold14973`, HB4xp67) on `rst_n`, and every hold path through it keeps
-  at least 88.1 ps of slack at FF, more than the cell's own 75.1 ps there.
-  Removing it is an ECO not made (`runs/engine_route.rst` section 22).
+* The top's worst setup path at sign-off (+8.9 ps) and in flat timing
+  (+10.4 ps) was not read. The hold cell on `rst_n` that run J's probe
+  found (`runs/engine_route.rst` section 22) was not looked for in K.
+* `make signoff` has not been run whole at a commit that holds the
+  scan shift mend and K's record row. Its two failed steps were each
+  run again on the same build (`runs/own_checks.rst` section 14,
+  `runs/engine_route.rst` section 23).
+* The scan shift simulation gives scan flops a 10 ps output delay to
+  avoid races in the kit's zero-delay models. It checks the chains'
+  order and function, not their hold timing, which the sign-off checks.
+  Which link of top chain 17 raced without the delay was not found.
+* A request in the same pair as an ENABLE write, behind it on channel 1,
+  is counted under the old ENABLE value. The interface specification
+  (section 6.2) leaves that free, and the testbench does not check it.
 * The partition's hold buffers stay 0.35 points above their 3% budget,
   well inside the 8% limit (review row R8).
 * In the partition's fix stage, the 75 nets that repair touched had no
@@ -124,9 +138,6 @@ not part of `make signoff` and were not rerun in it.
   feeds (run L) is not on main. M's clock slew and skew pass without it.
 * No script checks the freeze rule (a reason in each later commit that
   changes `rtl/` or `models/`); it is kept by the commits.
-* The release run's sign-offs rated the lock check not applicable, since
-  the clone had no lock folder beside it; the sign-offs of M and J, on the
-  same limit files, passed it.
 * The synthesis stage's sum holds the absolute path of
   `flow/lib/setup.tcl`, so a build used from a checkout at another path
   reruns synthesis even where nothing changed. A release run starts from
