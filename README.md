@@ -87,7 +87,7 @@ rerun after the ACCEPTED change, and the proofs ran in CI only.
 | Partition slew, capacitance, clocks | within limits | no pin over a limit; skew 69.1 ps, clock slew 39.5 ps | same |
 | Partition IR drop | 0.5% share of 2% | 0.218% | same |
 | Top die | | frozen outline 346.464 x 326.430 um, 113,096.2 um2; 4,788.5 um2 of the top's own cells | sign-off of K |
-| Top setup, SS / hold, FF | met | +8.9 ps / +9.7 ps, every corner and mode, estimate | same |
+| Top setup, SS / hold, FF | met | +8.9 ps (pool response into `u_bank1`) / +9.7 ps, every corner and mode, estimate | same |
 | Top DRC, LVS, routing | clean | 0 DRC errors in 231 of 1,155 windows, LVS clean, 0 route violations | same |
 | Top slew, capacitance, clocks | within limits | no pin over a limit; skew 69.3 ps, clock slew 59.5 ps, estimate | same |
 | Top IR drop, power | 1.5% share | 1.037% (7.3 mV); 130.5 mW on the TT workload, 116.1 mW of it in the macros, estimate | same |
@@ -105,9 +105,12 @@ rerun after the ACCEPTED change, and the proofs ran in CI only.
 * The sign-off's LVS has no device extraction for this kit: it traces the
   GDS's metal and vias to the cells' pins. DRC runs on a drawn share of
   the windows (40 of 196 in the partition, 231 of 1,155 at the top).
-* The top's worst setup path at sign-off (+8.9 ps) and in flat timing
-  (+10.4 ps) was not read. The hold cell on `rst_n` that run J's probe
-  found (`runs/engine_route.rst` section 22) was not looked for in K.
+* The top's worst setup path at sign-off is a pool response bit, from
+  `u_pool/g_sram[1].read_data[27]` through an inverter and seven buffers of the long wire
+  into `u_bank1/pool_rsp_data[283]` (+8.9 ps at SS). The flat timing's
+  worst path (+10.4 ps) was not read. The hold cell on `rst_n` that run
+  J's probe found (`runs/engine_route.rst` section 22) was not looked for
+  in K.
 * `make signoff` has not been run whole at a commit that holds the
   scan shift mend and K's record row. Its two failed steps were each
   run again on the same build (`runs/own_checks.rst` section 14,
