@@ -106,11 +106,11 @@ rerun after the ACCEPTED change, and the proofs ran in CI only.
   GDS's metal and vias to the cells' pins. DRC runs on a drawn share of
   the windows (40 of 196 in the partition, 231 of 1,155 at the top).
 * The top's worst setup path at sign-off is a pool response bit, from
-  `u_pool/g_sram[1].read_data[27]` through an inverter and seven buffers of the long wire
-  into `u_bank1/pool_rsp_data[283]` (+8.9 ps at SS). The flat timing's
-  worst path (+10.4 ps) was not read. The hold cell on `rst_n` that run
-  J's probe found (`runs/engine_route.rst` section 22) was not looked for
-  in K.
+  `u_pool/g_sram[1].read_data[27]` through an inverter and seven buffers
+  of the long wire into `u_bank1/pool_rsp_data[283]` (+8.9 ps at SS). The
+  flat timing's worst path (+10.4 ps) was not read. The hold cell on
+  `rst_n` that run J's probe found (`runs/engine_route.rst` section 22)
+  was not looked for in K.
 * `make signoff` has not been run whole at a commit that holds the
   scan shift mend and K's record row. Its two failed steps were each
   run again on the same build (`runs/own_checks.rst` section 14,
