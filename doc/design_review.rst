@@ -138,6 +138,12 @@ The findings of the first review are listed below.
        57.7 ps, partition to top 14.5 ps, top to partition 43.4 ps, top
        9.3 ps, inputs 23.6 ps, outputs 40.4 ps, inside a partition 5.2 ps;
        every class meets hold.
+       Runs engine_route_K and the rebuilt bank_route_M (``make
+       own-checks`` in ``make signoff`` at commit 00cb358): hold buffers
+       3.35% of the partition, 4.40% of the top, 3.59% of the whole;
+       worst hold at FF by class, both modes: ring 53.3 ps, partition to
+       top 4.2 ps, top to partition 33.6 ps, top 9.7 ps, inputs 20.4 ps,
+       outputs 33.5 ps, inside a partition 5.2 ps; every class meets hold.
    * - R9
      - The top's cell estimate left out the pool's boundary registers.
      - medium
